@@ -52,13 +52,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # ==========================================================================
 
 # Every port is registered inside the track. The chip keeps 60% of the period
-# for the wire to the centre and the register there.
+# for the wire to the centre and the register there. The load is the chip
+# wire that the widest port drove in run R8 (0.39 pF), rounded down.
 [[timing.port]]
 name       = "*"
 input_pct  = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver     = "sg13g2_buf_4"
-load_ff    = 20
+load_ff    = 350
 
 # ==========================================================================
 # Scan

@@ -12,11 +12,16 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 source flow/common/derate.tcl
 
 # Chip-side drive and load
+# The outputs carry the chip wire to the center: in run R8 the chip read up
+# to 0.39 pF on a track's buf_rdata pins, and a port buffer sized for 0.02 pF
+# took 3.7 ns to drive it (setup -0.93 ns at pd_mover). Each output is sized
+# for 0.35 pF.
 # The timing views are written without them, because a driver on the clock
-# port would be counted into every arc of the view.
+# port would be counted into every arc of the view; the views' output arcs
+# are tables over the load.
 if {![info exists ::track_timing_view]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-  set_load 0.02 [all_outputs]
+  set_load 0.35 [all_outputs]
 }
 
 # ==========================================================================
