@@ -664,13 +664,21 @@ track reset        one track's functional logic; ``rf_txd`` and
                    ``phase``, collars and other tracks run on
 =================  ====================================================
 
-A track leaving reset takes part from the next cycle start whose
-preceding ``SUB_END`` found it out of reset. The track's reset ends
-three cycles after ``cfg_reset`` falls at its port. A ``buf_req`` in the
-first two of those cycles gets no ``buf_ack``, and one from the third
-cycle on is served. In test mode the track reset follows ``rst_n`` alone
-and ignores ``cfg_reset``. Its retry state is cleared
-while it is in reset.
+A track's reset ends three cycles after ``cfg_reset`` falls at its
+port. A ``buf_req`` in the first two of those cycles gets no
+``buf_ack``, and one from the third cycle on is served. In test mode
+the track reset follows ``rst_n`` alone and ignores ``cfg_reset``. The
+track's retry state is cleared while it is in reset.
+
+A track leaving reset takes part from the cycle start after the first
+last-sub-cycle ``SUB_END`` that it receives. ``slot_sched`` decides
+which tracks join at the join hop load, at sub-cycle time
+``SUB_LEN - 129`` unless a table prefetch holds it, so one cycle or
+more before the last sub-cycle's ``SUB_END``. A track whose ``TRACK_RESET`` bit has
+been low in that cycle and the two before it gets the join hop load
+and then that ``SUB_END``, and takes part from the next cycle start. A
+track that misses the load gets no ``SUB_END`` and joins one cycle
+later. No event or hop load reaches a track still in reset.
 
 12 Track partition ports
 ========================

@@ -138,15 +138,40 @@ module slot_sched (
   logic [4:0] slot_open_q;
   logic [4:0] live;
   logic [4:0] joining;
+  logic [4:0] join_pending_q;
+  logic [4:0] join_now;
+  logic [4:0] reset_d1_q;
+  logic [4:0] reset_d2_q;
+  logic [4:0] settled;
+
+  // A track's own reset ends three cycles after cfg_track_reset falls, and an
+  // event sent before then is lost. A track counts as out of reset once the
+  // bit has been low for three cycles.
+  assign settled = ~(cfg_track_reset | reset_d1_q | reset_d2_q);
 
   // A track takes part from the cycle start after a last SUB_END that found it out of reset
   assign live    = (fire_cycle_start ? joined_q : active_q) & ~cfg_track_reset;
-  assign joining = ~active_q & ~cfg_track_reset;
+  assign joining = ~active_q & settled;
+
+  // A track joins at the last SUB_END only if it took the join hop load a
+  // cycle earlier, so that the load and the SUB_END follow one decision
+  assign join_now = join_pending_q & ~cfg_track_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_q <= '0;
-      joined_q <= '0;
+      reset_d1_q <= '1;
+      reset_d2_q <= '1;
+    end else begin
+      reset_d1_q <= cfg_track_reset;
+      reset_d2_q <= reset_d1_q;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_q       <= '0;
+      joined_q       <= '0;
+      join_pending_q <= '0;
     end else begin
       if (sched_running) begin
         active_q <= live;
@@ -157,9 +182,17 @@ module slot_sched (
       if (fire_cycle_start) begin
         joined_q <= '0;
       end else if (fire_sub_end && last_subcycle) begin
-        joined_q <= ~cfg_track_reset;
+        joined_q <= (active_q & ~cfg_track_reset) | join_now;
       end else begin
         joined_q <= joined_q & ~cfg_track_reset;
+      end
+
+      if (fire_join_load && last_subcycle) begin
+        join_pending_q <= joining;
+      end else if (fire_sub_end) begin
+        join_pending_q <= '0;
+      end else begin
+        join_pending_q <= join_pending_q & ~cfg_track_reset;
       end
     end
   end
@@ -313,7 +346,7 @@ module slot_sched (
     event_now = ({5{fire_dl_start}} & live)
               | ({5{fire_ul_open}} & open_now)
               | ({5{fire_ul_close}} & slot_open_q & ~cfg_track_reset)
-              | ({5{fire_sub_end}} & (live | ({5{last_subcycle}} & joining)));
+              | ({5{fire_sub_end}} & (live | ({5{last_subcycle}} & join_now)));
     if (fire_dl_start) begin
       event_code = 2'd0;
     end else if (fire_ul_open) begin

@@ -7,14 +7,16 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/center_b/sched}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-tests=${*:-retry rewrite reset random overrun}
+tests=${*:-retry rewrite reset random overrun join}
 rtl=${RTL_DIR:-rtl}
 
 mkdir -p "$out"
 cd "$root"
 
-# Build
+# Build. Function splitting stays off because Verilator 5.046 splits the
+# main initial block between a fork and its join and then fails to compile.
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
+  --output-split-cfuncs 0 \
   -DFUNCTIONAL --top-module sched_tb -Mdir "$out/obj" -o sched_tb \
   "$rtl/slot_timer.sv" "$rtl/table_prefetch.sv" "$rtl/slot_sched.sv" "$rtl/pd_mover.sv" \
   "$rtl/mem_port.sv" "$rtl/mbist_collar.sv" "$rtl/sram_256x32.sv" "$rtl/sram_512x32.sv" \

@@ -15,7 +15,7 @@ module sched_tb;
   localparam int SLOT_LEN  = 300;
   localparam int SUB_LEN   = 5000;
   localparam int DEVICES   = 40;
-  localparam int WATCHDOG  = 400000;
+  localparam int WATCHDOG  = 800000;
 
   int sub_count;
   int cycle_len;
@@ -278,17 +278,38 @@ module sched_tb;
   // Track stand-ins
   // ------------------------------------------------------------------------
 
+  logic [4:0]      event_taken;
+  logic [4:0][1:0] event_code;
+  logic [4:0]      hop_taken;
   logic [4:0][7:0] held_hop;
+  int              dropped [5];
   logic [4:0][2:0] ack_delay;
+
+  // A track leaves reset at the third rising edge that samples its bit low
+  logic [4:0] reset_delayed [2];
+  logic [4:0] track_in_reset;
+
+  always_ff @(posedge clk) begin
+    reset_delayed[0] <= cfg_track_reset;
+    reset_delayed[1] <= reset_delayed[0];
+  end
+
+  assign track_in_reset = cfg_track_reset | reset_delayed[0] | reset_delayed[1];
 
   for (genvar track = 0; track < 5; track++) begin : g_track
     track_standin u_track (
       .clk          (clk),
-      .in_reset     (cfg_track_reset[track]),
+      .in_reset     (track_in_reset[track]),
       .ack_delay    (ack_delay[track]),
+      .sch_event    (sch_event[track]),
+      .sch_code     (sch_code[track]),
       .sch_hop_load (sch_hop_load[track]),
       .sch_hop_word (sch_hop_word[track]),
+      .event_taken  (event_taken[track]),
+      .event_code   (event_code[track]),
+      .hop_taken    (hop_taken[track]),
       .held_hop     (held_hop[track]),
+      .dropped      (dropped[track]),
       .buf_req      (buf_req[track]),
       .buf_write    (buf_write[track]),
       .buf_addr     (buf_addr[track]),
@@ -416,6 +437,9 @@ module sched_tb;
   bit  model_retry_needed [5];
   bit  model_active  [5];
   bit  model_joined  [5];
+  bit  join_loaded   [5];
+  int  join_load_time;
+  int  reset_seen    [5];
   bit  window_full   [5];
   logic [31:0] refresh_source [5][64];
 
@@ -601,20 +625,23 @@ module sched_tb;
         for (int track = 0; track < 5; track++) begin
           model_active[track] = model_joined[track] && !reset_before[track];
           model_joined[track] = 1'b0;
+          join_loaded[track]  = 1'b0;
           window_full[track]  = 1'b0;
         end
+        join_load_time = -1;
       end else if (in_cycle) begin
         cycle_time++;
       end
       check_cycle();
+      check_join();
       check_copy_writes();
       drive_verdicts();
     end
   end
 
-  // The design samples the reset at the rising edge
+  // slot_sched counts a track in reset exactly as long as the track itself
   always @(posedge clk) begin
-    reset_before <= cfg_track_reset;
+    reset_before <= track_in_reset;
   end
 
   // A copy reaches the expected image when its status word is written
@@ -673,7 +700,10 @@ module sched_tb;
       if (reset_before[track]) begin
         model_active[track] = 1'b0;
         model_joined[track] = 1'b0;
+        join_loaded[track]  = 1'b0;
+        reset_seen[track]   = now;
         window_full[track]  = 1'b0;
+        model_held[track]   = 8'h00;
         for (int slot = 0; slot < 8; slot++) begin
           model_count[track * 8 + slot]   = 0;
           model_pending[track * 8 + slot] = 1'b0;
@@ -685,19 +715,25 @@ module sched_tb;
     // Start sequence: one hop load per track out of reset, then SUB_END
     if (!in_cycle) begin
       for (int track = 0; track < 5; track++) begin
-        if (sch_hop_load[track]) begin
-          if (sch_hop_word[track] != table_shadow[track * 16 + 1][7:0]) begin
-            fail($sformatf("track %0d start hop word %h", track, sch_hop_word[track]));
-          end
-          model_held[track] = sch_hop_word[track];
-        end
         if (sch_event[track]) begin
           if (sch_code[track] != 2'd3 || reset_before[track]) begin
             fail($sformatf("track %0d unexpected event %0d before the first cycle", track, sch_code[track]));
+          end else if (!join_loaded[track]) begin
+            fail($sformatf("track %0d SUB_END before the first cycle without a hop load before it", track));
           end
           start_sub_end_time  = now;
           model_joined[track] = 1'b1;
+          join_loaded[track]  = 1'b0;
           check_held(track, 0);
+        end
+        if (sch_hop_load[track]) begin
+          if (reset_before[track]) begin
+            fail($sformatf("track %0d start hop load with its reset bit low for fewer than three cycles", track));
+          end else if (sch_hop_word[track] != table_shadow[track * 16 + 1][7:0]) begin
+            fail($sformatf("track %0d start hop word %h", track, sch_hop_word[track]));
+          end
+          join_loaded[track] = !reset_before[track];
+          model_held[track]  = sch_hop_word[track];
         end
         if (sch_ack_load[track] || copy_valid[track] || refresh_open[track] || refresh_close[track]) begin
           fail($sformatf("track %0d output outside a cycle", track));
@@ -715,7 +751,7 @@ module sched_tb;
           model_retry_needed[track] = 1'b0;
         end
         if (offset == SUB_LEN - 128) begin
-          if (model_active[track] || (last && !reset_before[track])) begin
+          if (model_active[track] || (last && join_loaded[track])) begin
             want_event[track] = 1'b1;
             want_code[track]  = 2'd3;
           end
@@ -748,14 +784,14 @@ module sched_tb;
         end
       end
 
-      // Default load at the first UL_OPEN time, join load before the last SUB_END
+      // Default load at the first UL_OPEN time
       for (int track = 0; track < 5; track++) begin
         if (offset == DL_LEN && model_active[track]) begin
           expect_load(now, track, snap_plain[track][0]);
         end
-        if (last && offset == SUB_LEN - 129 && !model_active[track] && !reset_before[track]) begin
-          expect_load(now, track, table_shadow[track * 16 + 1][7:0]);
-        end
+      end
+      if (last && offset <= SUB_LEN - 129) begin
+        observe_join_load();
       end
     end
 
@@ -781,6 +817,17 @@ module sched_tb;
             model_joined[track] = !reset_before[track];
           end
         end
+      end
+    end
+
+    // A join hop load lies somewhere in the last sub-cycle before SUB_END, so a
+    // track out of reset for all of it cannot have missed the load.
+    if (last && offset == SUB_LEN - 128) begin
+      for (int track = 0; track < 5; track++) begin
+        if (!model_active[track] && join_load_time < 0 && reset_seen[track] < now - offset) begin
+          fail($sformatf("track %0d out of reset for the whole last sub-cycle got no join hop load", track));
+        end
+        join_loaded[track] = 1'b0;
       end
     end
 
@@ -845,6 +892,39 @@ module sched_tb;
     end
   endtask
 
+  // Join hop load: one time for every track that does not take part
+  function automatic void observe_join_load();
+    logic [4:0] loaded;
+    loaded = '0;
+    for (int track = 0; track < 5; track++) begin
+      if (!model_active[track] && sch_hop_load[track]
+          && !(expected.exists(now) && expected[now][track].hop_load)) begin
+        loaded[track] = 1'b1;
+      end
+    end
+    if (loaded == '0) begin
+      return;
+    end
+
+    if (join_load_time >= 0) begin
+      fail($sformatf("second join hop load, %0d cycles after the first", now - join_load_time));
+    end
+    join_load_time = now;
+    for (int track = 0; track < 5; track++) begin
+      if (!model_active[track]) begin
+        if (loaded[track] && reset_before[track]) begin
+          fail($sformatf("join hop load to track %0d with its reset bit low for fewer than three cycles", track));
+        end else if (!loaded[track] && !reset_before[track]) begin
+          fail($sformatf("track %0d missed the join hop load with its reset bit low for three cycles", track));
+        end
+        if (loaded[track]) begin
+          expect_load(now, track, table_shadow[track * 16 + 1][7:0]);
+          join_loaded[track] = !reset_before[track];
+        end
+      end
+    end
+  endfunction
+
   // Held word at SUB_END
   int issue_track;
   int issue_subcycle;
@@ -877,6 +957,65 @@ module sched_tb;
                          refresh_source[track][slot * 8 + word]));
           return;
         end
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------------
+  // Join monitor
+  // ------------------------------------------------------------------------
+
+  // Times are values of now, one per rising edge
+  int         join_track;
+  int         join_reference;
+  int         join_fall;
+  int         join_sub_end;
+  int         join_load_edge;
+  bit         join_hop_taken;
+  int         join_ready_cycle;
+  logic [7:0] join_ready_word;
+  int         join_cycle;
+
+  function automatic void check_join();
+    int track;
+    track = join_track;
+    if (track < 0) begin
+      return;
+    end
+
+    // First rising edge that samples the bit low
+    if (reset_delayed[1][track] && !reset_delayed[0][track]) begin
+      join_fall        = now;
+      join_hop_taken   = 1'b0;
+      join_ready_cycle = -1;
+      join_cycle       = -1;
+    end
+
+    // Last SUB_END of the cycle at slot_sched, from a track that runs on
+    if (sch_event[join_reference] && sch_code[join_reference] == 2'd3
+        && sch_subcycle[join_reference] == 3'(sub_count - 1)) begin
+      join_sub_end   = now;
+      join_load_edge = join_load_time;
+    end
+
+    // What the track took at its port
+    if (hop_taken[track]) begin
+      join_hop_taken = 1'b1;
+    end
+    if (event_taken[track] && event_code[track] == 2'd3 && join_hop_taken) begin
+      join_ready_cycle = cycle_number;
+      join_ready_word  = held_hop[track];
+    end
+
+    // First DL_START after the release
+    if (sch_event[track] && sch_code[track] == 2'd0 && join_cycle < 0) begin
+      join_cycle = cycle_number;
+      if (join_ready_cycle != cycle_number - 1) begin
+        fail($sformatf("offset %0d: track %0d got DL_START without a hop load and SUB_END taken before it",
+                       join_fall - join_sub_end, track));
+      end else if (join_ready_word != table_shadow[track * 16 + 1][7:0]) begin
+        fail($sformatf("offset %0d: track %0d held hop word %h at its first DL_START, expected %h",
+                       join_fall - join_sub_end, track, join_ready_word, table_shadow[track * 16 + 1][7:0]));
       end
     end
   endfunction
@@ -959,7 +1098,11 @@ module sched_tb;
     while (sched_running) begin
       @(negedge clk);
     end
-    in_cycle = 1'b0;
+    in_cycle       = 1'b0;
+    join_load_time = -1;
+    for (int track = 0; track < 5; track++) begin
+      join_loaded[track] = 1'b0;
+    end
     repeat (2000) @(negedge clk);
     if (in_req || out_req || |buf_req) begin
       fail("pd_mover still busy after the run stopped");
@@ -1157,6 +1300,102 @@ module sched_tb;
     stop_and_compare();
   endtask
 
+  // Track released at each offset around the last SUB_END of a cycle
+  task automatic test_join();
+    int round_cycle;
+    int dropped_before;
+    int release_edge;
+    int offset;
+    int load_offset;
+    int companion;
+    int joined_next;
+    int joined_later;
+    bit late;
+    set_timing(2, 2 * SUB_LEN + 300, 2);
+    for (int track = 0; track < 5; track++) begin
+      verdict_delay[track] = 1;
+    end
+    issue_track    = -1;
+    join_track     = 2;
+    join_reference = 0;
+    companion      = 4;
+    joined_next    = 0;
+    joined_later   = 0;
+    load_offset    = 0;
+    load_tables(1'b0);
+    cfg_tables_valid = 1'b1;
+    cfg_run          = 1'b1;
+    round_cycle      = 1;
+
+    for (int step = -6; step <= 6; step++) begin
+      // Reset from a quiet time for more than one whole cycle
+      wait_position(round_cycle, 0, DL_LEN / 2);
+      cfg_track_reset[join_track] = 1'b1;
+      cfg_track_reset[companion]  = 1'b1;
+      dropped_before = dropped[join_track];
+
+      // The companion is out of reset for the whole last sub-cycle, so it
+      // takes the join hop load and shows its time in every round.
+      wait_position(round_cycle + 1, 0, DL_LEN / 2);
+      cfg_track_reset[companion] = 1'b0;
+
+      // Release near the last SUB_END of the next cycle. Step 1 ns past each
+      // falling edge so that the checker has counted it and now is current.
+      wait_position(round_cycle + 1, sub_count - 1, SUB_LEN - 148);
+      #1;
+      release_edge = now + (sub_count * SUB_LEN - 128 - cycle_time) + step;
+      while (now < release_edge - 1) begin
+        @(negedge clk);
+        #1;
+      end
+      cfg_track_reset[join_track] = 1'b0;
+
+      wait_position(round_cycle + 2, 0, 5);
+      offset = join_fall - join_sub_end;
+      late   = (join_cycle < 0);
+      if (late) begin
+        wait_position(round_cycle + 3, 0, 5);
+      end
+      if (join_load_edge < 0) begin
+        fail($sformatf("offset %0d: no join hop load seen before the last SUB_END", offset));
+      end else begin
+        load_offset = join_load_edge - join_sub_end;
+      end
+      $display("check: bit low from SUB_END %0d, join hop load at %0d, track %0d took part from cycle %0d %s",
+               offset, load_offset, join_track, late ? 2 : 1, "after the release");
+      if (offset != step) begin
+        fail($sformatf("release landed at offset %0d, expected %0d", offset, step));
+      end
+
+      if (dropped[join_track] != dropped_before) begin
+        fail($sformatf("offset %0d: %0d strobes reached track %0d in reset", offset,
+                       dropped[join_track] - dropped_before, join_track));
+      end
+      if (join_cycle < 0) begin
+        fail($sformatf("offset %0d: track %0d left out of the cycle after next", offset, join_track));
+      end
+
+      // Joining needs the bit low at the load edge and the two before it
+      if (join_load_edge >= 0 && late != (offset > load_offset - 2)) begin
+        fail($sformatf("offset %0d: track %0d took part from the wrong cycle, join hop load at %0d", offset,
+                       join_track, load_offset));
+      end
+      if (late) begin
+        joined_later++;
+      end else begin
+        joined_next++;
+      end
+      round_cycle = late ? round_cycle + 3 : round_cycle + 2;
+    end
+
+    if (joined_next == 0 || joined_later == 0) begin
+      fail($sformatf("releases did not straddle the join hop load: %0d joined the next cycle, %0d later",
+                     joined_next, joined_later));
+    end
+    join_track = -1;
+    stop_and_compare();
+  endtask
+
   // Timing registers that break the rules give an overrun pulse
   task automatic test_overrun();
     int starts;
@@ -1208,6 +1447,8 @@ module sched_tb;
     start_sub_end_time = -1;
     issue_track        = -1;
     issue_subcycle     = -1;
+    join_track         = -1;
+    join_load_time     = -1;
     hammer             = 1'b0;
     checking           = 1'b1;
     random_verdicts    = 1'b0;
@@ -1216,6 +1457,8 @@ module sched_tb;
     cfg_tables_valid   = 1'b0;
     cfg_track_reset    = '0;
     reset_before       = '0;
+    reset_delayed[0]   = '0;
+    reset_delayed[1]   = '0;
     sch_verdict_valid  = '0;
     sch_verdict        = '0;
     sch_verdict_slot   = '0;
@@ -1229,6 +1472,8 @@ module sched_tb;
     for (int track = 0; track < 5; track++) begin
       model_active[track] = 1'b0;
       model_joined[track] = 1'b0;
+      join_loaded[track]  = 1'b0;
+      reset_seen[track]   = -1;
       model_held[track]   = 8'h00;
       ack_delay[track]    = 3'd1;
       for (int subcycle = 0; subcycle < 8; subcycle++) begin
@@ -1255,6 +1500,7 @@ module sched_tb;
           "reset":   test_reset();
           "random":  test_random();
           "overrun": test_overrun();
+          "join":    test_join();
           default:   fail({"unknown test ", test_name});
         endcase
       end

@@ -8,9 +8,15 @@ module track_standin (
   input  logic [2:0]  ack_delay,
 
   // Center strobes
+  input  logic        sch_event,
+  input  logic [1:0]  sch_code,
   input  logic        sch_hop_load,
   input  logic [7:0]  sch_hop_word,
+  output logic        event_taken,
+  output logic [1:0]  event_code,
+  output logic        hop_taken,
   output logic [7:0]  held_hop,
+  output int          dropped,
 
   // Center slot buffer port
   input  logic        buf_req,
@@ -32,15 +38,31 @@ module track_standin (
     for (int word = 0; word < 256; word++) begin
       memory[word] = 32'hDEAD0000 | word;
     end
-    busy     = 1'b0;
-    held_hop = 8'h00;
+    busy        = 1'b0;
+    held_hop    = 8'h00;
+    event_taken = 1'b0;
+    event_code  = 2'd0;
+    hop_taken   = 1'b0;
+    dropped     = 0;
   end
 
+  // Port registers, which drop every strobe in reset
   always_ff @(posedge clk) begin
-    if (sch_hop_load) begin
+    event_taken <= sch_event && !in_reset;
+    event_code  <= sch_code;
+    hop_taken   <= sch_hop_load && !in_reset;
+    if (in_reset) begin
+      held_hop <= 8'h00;
+    end else if (sch_hop_load) begin
       held_hop <= sch_hop_word;
     end
+    if (in_reset && (sch_event || sch_hop_load)) begin
+      dropped <= dropped + 1;
+    end
+  end
 
+  // Slot buffer port
+  always_ff @(posedge clk) begin
     buf_ack <= 1'b0;
     if (in_reset) begin
       busy <= 1'b0;
