@@ -114,12 +114,15 @@ $(CHIP_BUILD)/place.odb: $(CHIP_BUILD)/place.stamp
 chip-cts: $(CHIP_BUILD)/cts.odb
 
 $(CHIP_BUILD)/cts.stamp: $(CHIP_BUILD)/place.odb chip-force
-	$(call chip_stamp,$(CHIP_BUILD)/place.odb $(CHIP_COMMON) $(CHIP_TRACK) $(CHIP_SDC) $(CHIP_FLOW)/cts.tcl,)
+	$(call chip_stamp,$(CHIP_BUILD)/place.odb $(CHIP_COMMON) $(CHIP_TRACK) $(CHIP_SDC) $(CHIP_FLOW)/cts.tcl \
+	  $(CHIP_FLOW)/cts_shift.tcl,)
 
 $(CHIP_BUILD)/cts.odb: $(CHIP_BUILD)/cts.stamp
 	$(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/cts.tcl,cts)
 	@grep -h "^cts:" $(CHIP_BUILD)/cts.log || true
 	@cat $(CHIP_BUILD)/cts.rpt
+	$(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/cts_shift.tcl,cts_shift)
+	@cat $(CHIP_BUILD)/cts_shift_before.rpt $(CHIP_BUILD)/cts_shift.rpt
 
 chip-route: $(CHIP_BUILD)/route.odb
 

@@ -164,4 +164,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/ct
 
 global_connect
 
-write_db $build/cts.odb
+write_db $build/cts_func.odb

@@ -153,6 +153,14 @@ place(srams["u_hop_table"], "R0", sram_x, hop_y)
 place(srams["u_pimg_in"], "MX", sram_x, image_in_y)
 place(srams["u_pimg_out"], "R0", sram_x, image_out_y)
 
+# Halo between the hop table and the input image
+# One row fits between their pinless edges, but the macros' obstructions
+# leave its cells no routing tracks (8 global-route overflows there). A hard
+# blockage keeps the halo empty.
+hop_box = srams["u_hop_table"].getBBox()
+image_box = srams["u_pimg_in"].getBBox()
+odb.dbBlockage_create(block, hop_box.xMin(), hop_box.yMax(), hop_box.xMax(), image_box.yMin())
+
 # ==========================================================================
 # Rows and SRAM read-capture registers
 # ==========================================================================

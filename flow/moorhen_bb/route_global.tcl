@@ -129,9 +129,11 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} >> $build/r
 # legalizer's default reach, which the later repairs use; they are made
 # legal at once, and every other cell is legal already and stays put.
 # The setup margin covers extraction, which read the slot scheduler's long
-# nets 0.7 ns slower than this estimate does.
+# nets 0.7 ns slower than this estimate does. Slew and capacitance keep 40%
+# in hand: with 20%, sign-off's maximum-RC extraction of run R8 still found
+# 32 slew and 11 capacitance misses, up to 15% over the limit.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 40
 chip_pull_into_rows
 detailed_placement -max_displacement {500 600}
 repair_timing -setup -setup_margin 0.8
