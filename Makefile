@@ -38,7 +38,7 @@ SIGNOFF_OUT := build/signoff
 ci: check-function track-ci check-early check-floorplan
 
 check-function:
-	signoff run signoff/moorhen_bb.toml --only lock,design,bench,mutants \
+	signoff run signoff/moorhen_bb.toml --only lock,design,bench,coverage,mutants \
 	  -j $(THREADS) --out $(SIGNOFF_OUT)/ci_function
 
 # The chip's early run takes the track's view from the placed track, so that
@@ -71,6 +71,6 @@ own-checks:
 	done; exit $$status
 
 signoff: track-final chip-final
-	signoff run signoff/track.toml -j $(THREADS)
-	signoff run signoff/moorhen_bb.toml -j $(THREADS)
+	signoff run signoff/track.toml --record -j $(THREADS)
+	signoff run signoff/moorhen_bb.toml --record -j $(THREADS)
 	$(MAKE) own-checks

@@ -100,8 +100,19 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 0
      - 0 router
      - 287,132
+   * - R9
+     - track
+     - routed, GDS, full sign-off with --record (outputs sized for 0.35 pF)
+     - +0.741
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 130,399
 
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
 maximum RC. The records of the individual runs follow in this folder: r1_chip_standin.rst,
-r2_track_place.rst, r4_track_signoff.rst (R3, R4, R6), r5_chip_route.rst
-and r8_chip_signoff.rst (R7, R8).
+r2_track_place.rst, r4_track_signoff.rst (R3, R4, R6), r5_chip_route.rst,
+r8_chip_signoff.rst (R7, R8) and r9_track_signoff.rst (R9). The file
+signoff.csv holds the figures that ``signoff run --record`` wrote for each
+level's last full run; it is written by that command, not by hand.

@@ -97,7 +97,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/moorhen_bb.toml --only lock,design,bench,mutants`,
+It runs `signoff run signoff/moorhen_bb.toml --only lock,design,bench,coverage,mutants`,
 the track flow through global placement, `signoff run --early` on both
 levels, and the floorplan and scan-target check. Other targets:
 
