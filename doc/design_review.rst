@@ -188,8 +188,10 @@ way. The faults found and their fixes are these.
        uplink slot time (``DL_LEN``) and ``SUB_END``, one whole record at
        a time. See
        doc/interface.rst, section 9.3.
-     - ``make model`` (ack_retry, refresh window). Planned: a bench run
-       that writes the output image during every downlink.
+     - ``make model`` (ack_retry, refresh window), and bench run
+       ``+test=workload``: its host traffic writes output records at
+       random times while the schedule runs, and the scoreboard holds
+       every downlink record to one whole written version.
    * - R2-4
      - A track reset during a ``pd_mover`` copy left the input image
        taken forever, because the track never answered again. An MBIST

@@ -683,6 +683,26 @@ module moorhen_bb_tb;
     reset_state_check("after test mode");
   endtask
 
+  // Test mode entered and left while the schedule runs, between the last
+  // verdict and SUB_END, with no frame on the air and the host idle. Track
+  // resets follow rst_n alone in test mode, so every track keeps its hop
+  // word and ACK bits, which the next downlinks carry.
+  task automatic test_mode_pulse();
+    longint sub_end_time;
+    sub_end_time = last_sub_end;
+    wait_until(ul_close(SLOTS - 1) + 200);
+    pause_traffic();
+    check(now + 100 < sub_end_time, "no room for test mode before SUB_END");
+    #(period_ns / 4.0);
+    in_test_mode = 1;
+    test_mode = 1'b1;
+    #(64.0 * period_ns);
+    test_mode = 1'b0;
+    #(4.0 * period_ns);
+    in_test_mode = 0;
+    traffic_enable = 1;
+  endtask
+
   // ========================================================================
   // Background host traffic
   // ========================================================================
@@ -1225,9 +1245,10 @@ module moorhen_bb_tb;
     reg_expect(REG_CYCLE_LEN, 32'hFFFFF, WL_SUB + 10000, "CYCLE_LEN read-back");
     traffic_enable = 1;
     sweep_after_cycle(2);
+    test_mode_pulse();
 
     // Chip reset in mid-frame, once the rejoined tracks' frames are acknowledged
-    wait_cycle_start(3);
+    wait_cycle_start(4);
     wait_until(cycle_start + dl_len + 2000);
     pause_traffic();
     for (int t = 0; t < TRACKS; t++) begin
