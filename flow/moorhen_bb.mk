@@ -50,7 +50,7 @@ define chip_stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
-CHIP_COMMON  := $(wildcard flow/common/*.tcl) $(CHIP_FLOW)/views.tcl
+CHIP_COMMON  := $(wildcard flow/common/*.tcl) $(CHIP_FLOW)/views.tcl $(CHIP_FLOW)/rc.tcl
 CHIP_TRACK   := $(TRACK_LEF) $(TRACK_LIB_SLOW) $(TRACK_LIB_FAST) $(TRACK_LIB_TYP)
 CHIP_OPENROAD = openroad -exit -no_init -threads $(CHIP_THREADS)
 CHIP_PYTHON   = openroad -python -exit -no_init -threads $(CHIP_THREADS)
@@ -58,7 +58,7 @@ CHIP_PYTHON   = openroad -python -exit -no_init -threads $(CHIP_THREADS)
 # Run a tool into a log, and show the log's tail when it fails
 chip_run = THREADS=$(CHIP_THREADS) $(1) > $(CHIP_BUILD)/$(2).log 2>&1 || { tail -30 $(CHIP_BUILD)/$(2).log; exit 1; }
 
-.PHONY: chip-synth chip-floorplan chip-pdn chip-place chip-cts chip-route chip-final chip-clean chip-force
+.PHONY: chip-synth chip-floorplan chip-pdn chip-place chip-cts chip-route chip-eco chip-final chip-clean chip-force
 
 chip-force:
 
@@ -134,34 +134,55 @@ $(CHIP_BUILD)/route_global.odb: $(CHIP_BUILD)/route_global.stamp
 	@cat $(CHIP_BUILD)/route_global.rpt
 
 $(CHIP_BUILD)/route.stamp: $(CHIP_BUILD)/route_global.odb chip-force
-	$(call chip_stamp,$(CHIP_BUILD)/route_global.odb $(CHIP_COMMON) $(CHIP_FLOW)/route.tcl,$(CHIP_ROUTE_THREADS))
+	$(call chip_stamp,$(CHIP_BUILD)/route_global.odb $(CHIP_COMMON) $(CHIP_FLOW)/route.tcl $(CHIP_FLOW)/reroute.tcl,$(CHIP_ROUTE_THREADS))
 
 $(CHIP_BUILD)/route.odb: $(CHIP_BUILD)/route.stamp
 	ROUTE_THREADS=$(CHIP_ROUTE_THREADS) $(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/route.tcl,route)
 	@grep -h "DRT-0199\|violations" $(CHIP_BUILD)/route.log | tail -3
 
+# ECO on the routed chip: repair on extracted parasitics and reroute of the
+# touched nets, in two rounds, since rerouting moves a touched path by up to
+# 0.2 ns. Each round extracts its input in a session of its own.
+chip-eco: $(CHIP_BUILD)/eco.odb
+
+$(CHIP_BUILD)/eco.stamp: $(CHIP_BUILD)/route.odb chip-force
+	$(call chip_stamp,$(CHIP_BUILD)/route.odb $(CHIP_COMMON) $(CHIP_TRACK) $(CHIP_SDC) $(CHIP_FLOW)/extract.tcl \
+	  $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/reroute.tcl,$(CHIP_ROUTE_THREADS))
+
+$(CHIP_BUILD)/eco.odb: $(CHIP_BUILD)/eco.stamp
+	EXTRACT_STAGE=route $(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl,eco1_extract)
+	ECO_IN=route ECO_OUT=eco1 ROUTE_THREADS=$(CHIP_ROUTE_THREADS) $(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/eco.tcl,eco1)
+	@cat $(CHIP_BUILD)/eco1_before.rpt
+	EXTRACT_STAGE=eco1 $(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl,eco2_extract)
+	ECO_IN=eco1 ECO_OUT=eco ROUTE_THREADS=$(CHIP_ROUTE_THREADS) $(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/eco.tcl,eco2)
+	@cat $(CHIP_BUILD)/eco_before.rpt
+
 chip-final: $(CHIP_BUILD)/final.gds
 
-$(CHIP_BUILD)/final.stamp: $(CHIP_BUILD)/route.odb chip-force
-	$(call chip_stamp,$(CHIP_BUILD)/route.odb $(CHIP_COMMON) $(CHIP_TRACK) $(CHIP_SDC) \
-	  $(CHIP_FLOW)/final.tcl $(CHIP_FLOW)/final_report.tcl,)
+$(CHIP_BUILD)/final.stamp: $(CHIP_BUILD)/eco.odb chip-force
+	$(call chip_stamp,$(CHIP_BUILD)/eco.odb $(CHIP_COMMON) $(CHIP_TRACK) $(CHIP_SDC) \
+	  $(CHIP_FLOW)/final.tcl $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/final_report.tcl,)
 
 $(CHIP_BUILD)/final.odb: $(CHIP_BUILD)/final.stamp
 	$(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/final.tcl,final)
+	EXTRACT_STAGE=final $(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl,final_extract)
 	CHIP_CORNER=slow $(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/final_report.tcl,final_slow)
 	CHIP_CORNER=fast $(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/final_report.tcl,final_fast)
 	@cat $(CHIP_BUILD)/final.rpt
 
-# GDS: cells, pads, SRAMs and tracks, then the kit's seal ring and fill
-# The kit's fill script fills inside the seal ring only. Its Activ and
-# GatPoly step is slow on a die of this size and is left out (no_activ).
+# GDS: cells, pads, SRAMs and tracks, then the kit's seal ring and the
+# chip's own fill (fill.py)
+# The kit's fill script left Activ, GatPoly and Metal2 under their density
+# limits (run R7), since its Activ and GatPoly step is too slow on a die of
+# this size; fill.py fills all three and the metals in tiles.
 TRACK_GDS   ?= $(TRACK_VIEWS)/final.gds
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
 CHIP_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
 $(CHIP_BUILD)/gds.stamp: $(CHIP_BUILD)/final.odb chip-force
-	$(call chip_stamp,$(CHIP_BUILD)/final.def $(TRACK_GDS) $(TRACK_LEF) $(CHIP_FLOW)/stream.py $(CHIP_FLOW)/picture.py,)
+	$(call chip_stamp,$(CHIP_BUILD)/final.def $(TRACK_GDS) $(TRACK_LEF) $(CHIP_FLOW)/stream.py $(CHIP_FLOW)/fill.py \
+	  $(CHIP_FLOW)/picture.py,)
 
 $(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/gds.stamp
 	$(call chip_run,$(PYTHON_EXE) $(CHIP_FLOW)/stream.py $(CHIP_BUILD)/final.def $(TRACK_GDS) \
@@ -169,8 +190,7 @@ $(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/gds.stamp
 	$(eval CHIP_DIE := $(shell awk '/^DIEAREA/ {print $$7 / 1000}' $(CHIP_BUILD)/final.def))
 	$(call chip_run,$(CHIP_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(CHIP_DIE) -rd height=$(CHIP_DIE) \
 	  -rd input=$(CHIP_BUILD)/final_cells.gds -rd output=$(CHIP_BUILD)/final_sealed.gds,sealring)
-	$(call chip_run,$(CHIP_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ \
-	  -rd output_file=$(CHIP_BUILD)/final.gds $(CHIP_BUILD)/final_sealed.gds,filler)
+	$(call chip_run,$(PYTHON_EXE) $(CHIP_FLOW)/fill.py $(CHIP_BUILD)/final_sealed.gds $(CHIP_BUILD)/final.gds,fill)
 	$(call chip_run,$(PYTHON_EXE) $(CHIP_FLOW)/picture.py $(CHIP_BUILD)/final.def $(CHIP_BUILD)/chip_routed.png,picture_routed)
 
 chip-clean:

@@ -30,7 +30,7 @@ OWN_TRACK_SPEF_FAST ?= $(or $(wildcard $(OWN_TRACK)/final_fast.spef),$(OWN_TRACK
 # Chip: routed when it exists; until then its latest database, and the
 # scripts say which
 OWN_CHIP_NETLIST ?= $(OWN_CHIP)/final.v
-OWN_CHIP_SPEF    ?= $(OWN_CHIP)/final.spef
+OWN_CHIP_SPEF    ?= $(OWN_CHIP)/final_nominal.spef
 OWN_CHIP_LATEST  ?= $(firstword $(wildcard $(OWN_CHIP)/final.odb $(OWN_CHIP)/route.odb $(OWN_CHIP)/cts.odb \
                                            $(OWN_CHIP)/place.odb))
 OWN_CHIP_CLOCKED ?= $(firstword $(wildcard $(OWN_CHIP)/final.odb $(OWN_CHIP)/route.odb $(OWN_CHIP)/cts.odb))

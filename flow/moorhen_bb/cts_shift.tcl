@@ -12,6 +12,8 @@ chip_read_libs {slow fast}
 set ::clock_tree_built 1
 read_sdc constraints/moorhen_bb/shift.sdc
 source flow/common/rc.tcl
+source flow/moorhen_bb/rc.tcl
+chip_match_estimates
 source flow/common/routing.tcl
 chip_keep_nets
 
@@ -67,9 +69,8 @@ proc shift_delay_trunk {port endpoint_pins margin} {
       error "cts_shift: $port still misses hold by [expr {$margin - $worst}] ns after $count delay cells"
     }
     incr count
-    set name "shift_hold_${port}_$count"
-    set cell [odb::dbInst_create $block $master $name]
-    set next [odb::dbNet_create $block $name]
+    set cell [odb::dbInst_create $block $master "shift_delay_${port}_$count"]
+    set next [odb::dbNet_create $block "shift_delay_${port}_net$count"]
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect

@@ -1,28 +1,23 @@
 # ==========================================================================
-# final.tcl: chip final database, DEF, netlist and parasitics
+# final.tcl: chip final database, DEF and netlist
 # ==========================================================================
 
 source flow/moorhen_bb/views.tcl
 
 set build      $::env(CHIP_BUILD)
-set rcx_rules  $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set_thread_count $::env(THREADS)
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # Hand-off database, DEF and netlist
-# They are written ahead of extraction, which drops the router's patches.
 global_connect
 flow_check_supplies
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fill_cells $build/final.v
 
-# Parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/final.spef
+# Parasitics come from extract.tcl, in a session of its own
 
 # ==========================================================================
 # Reports
@@ -30,8 +25,8 @@ write_spef $build/final.spef
 
 # Slack is reported by final_report.tcl, one corner a session
 set markers 0
-if {[file exists $build/route_drc.rpt]} {
-  set markers [regexp -all -line {^\s*violation type:} [exec cat $build/route_drc.rpt]]
+if {[file exists $build/eco_drc.rpt]} {
+  set markers [regexp -all -line {^\s*violation type:} [exec cat $build/eco_drc.rpt]]
 }
 set antennas [check_antennas -report_file $build/final_antenna.rpt]
 

@@ -313,7 +313,7 @@ def region(name, prefixes, x0, y0, x1, y1):
     """Keep the named cells of some units inside a box of the core."""
     members = [inst for inst in block.getInsts()
                if inst.getName().startswith(tuple(prefix + "." for prefix in prefixes))
-               and not inst.getMaster().isBlock() and not inst.isFixed()]
+               and not inst.getMaster().isBlock() and not inst.isFixed() and inst.getGroup() is None]
     if not members:
         sys.exit(f"floorplan: no cells under {', '.join(prefixes)}")
     fence = odb.dbRegion_create(block, name)
@@ -329,8 +329,12 @@ def region(name, prefixes, x0, y0, x1, y1):
 # The host receive front end by its pads on the west edge, clk_rst by the
 # clk pad on the east. The rest of host_link stays east of the SRAMs with the
 # units that it serves: the SRAM column leaves only Metal5 to cross it, and
-# with all of host_link west of it, global routing overflowed there.
-region("host_rx", ("u_host_link.u_host_rx", "u_host_link.u_rx_fifo"), 0.0, band_low, sram_x, band_high)
+# with all of host_link west of it, global routing overflowed there. The
+# host receive domain's reset synchronizer goes with that domain: in the
+# clk_rst region it lay 1.1 mm from it, and its clock leaf broke the clock
+# slew limit (232 ps in run R10). A cell joins the first region that names it.
+region("host_rx", ("u_host_link.u_host_rx", "u_host_link.u_rx_fifo", "u_clk_rst.u_hrx_reset_sync"),
+       0.0, band_low, sram_x, band_high)
 region("clk_rst", ("u_clk_rst",), core_width - 300.0, band_low, core_width, middle_y)
 
 print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, "

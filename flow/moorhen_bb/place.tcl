@@ -11,6 +11,8 @@ read_db $build/place_stitched.odb
 chip_read_libs {slow fast}
 read_sdc constraints/moorhen_bb/func.sdc
 source flow/common/rc.tcl
+source flow/moorhen_bb/rc.tcl
+chip_match_estimates
 source flow/common/routing.tcl
 
 # Before the tree clk is ideal, but the forwarded clocks already get the

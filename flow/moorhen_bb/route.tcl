@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/moorhen_bb/views.tcl
+source flow/moorhen_bb/reroute.tcl
 
 set build        $::env(CHIP_BUILD)
 set antenna_cell sg13g2_antennanp
@@ -15,6 +16,8 @@ chip_read_libs {slow fast}
 set ::clock_tree_built 1
 read_sdc constraints/moorhen_bb/func.sdc
 source flow/common/rc.tcl
+source flow/moorhen_bb/rc.tcl
+chip_match_estimates
 source flow/common/routing.tcl
 
 if {![grt::have_routes]} {
@@ -24,12 +27,17 @@ if {![grt::have_routes]} {
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas left by the detailed route's own wires
-# Each round frees room for the diodes, repairs, refills and routes again.
+# Each round frees room for the diodes, repairs, and routes again the nets
+# whose pins the diodes or the legalizer changed, then refills.
 set round 0
 while {[check_antennas -report_file $build/route_antenna.rpt] && $round < 3} {
   remove_fillers
+  set before [chip_snapshot]
+  global_route -start_incremental
   repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
   detailed_placement
+  chip_release_touched_nets $before
+  global_route -end_incremental
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -14,6 +14,8 @@ chip_read_libs {slow fast}
 set ::clock_tree_built 1
 read_sdc constraints/moorhen_bb/func.sdc
 source flow/common/rc.tcl
+source flow/moorhen_bb/rc.tcl
+chip_match_estimates
 source flow/common/routing.tcl
 chip_keep_nets
 
@@ -125,20 +127,35 @@ report_checks -path_delay max -group_path_count 5 -format end -corner slow > $bu
 report_checks -path_delay max -corner slow -fields {slew cap fanout} >> $build/route_global_before.rpt
 
 # Repair on routed wire lengths
-# Buffers that repair puts on a long wire over a track lie beyond the
-# legalizer's default reach, which the later repairs use; they are made
-# legal at once, and every other cell is legal already and stays put.
-# The setup margin covers extraction, which read the slot scheduler's long
-# nets 0.7 ns slower than this estimate does. Slew and capacitance keep 40%
-# in hand: with 20%, sign-off's maximum-RC extraction of run R8 still found
-# 32 slew and 11 capacitance misses, up to 15% over the limit.
-global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 40
+# Slew and capacitance are repaired first, outside incremental routing.
+# The resizer legalizes its own buffers at the legalizer's default reach,
+# and a buffer of a long wire over a track can lie beyond that: it then
+# stops with DPL-0036, with every buffer in the netlist. Those cells are
+# pulled onto the rows and made legal with a longer reach, and the chip is
+# routed again. Slew and capacitance keep 40% in hand: with 20%, sign-off's
+# maximum-RC extraction of run R8 still found 32 slew and 11 capacitance
+# misses, up to 15% over the limit.
+if {[catch {repair_design -slew_margin 40 -cap_margin 40} message]} {
+  if {![string match "*DPL-0036*" $message]} {
+    error $message
+  }
+  puts "route_global: the resizer's own legalization failed (DPL-0036); legalizing with a longer reach"
+}
 chip_pull_into_rows
 detailed_placement -max_displacement {500 600}
+global_route -congestion_iterations 50 -congestion_report_file $build/route_global_congestion.rpt
+estimate_parasitics -global_routing
+
+# Timing, on the new routes
+# The setup margin covers extraction, which read the slot scheduler's long
+# nets 0.5 to 0.7 ns slower than this estimate does; the ECO on the routed
+# chip repairs what is left.
+global_route -start_incremental
 repair_timing -setup -setup_margin 0.8
+chip_pull_into_rows
 detailed_placement -max_displacement {500 600}
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+chip_pull_into_rows
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_global_congestion_repair.rpt
 
@@ -147,8 +164,10 @@ global_route -end_incremental -congestion_report_file $build/route_global_conges
 # ==========================================================================
 
 # Diodes on the nets whose routed area breaks the kit's ratios, with a margin
-# of 10% for the detailed route's own wire lengths
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 10
+# of 30% for the detailed route's own wire lengths: with 10%, a clock leaf
+# of the host receive domain kept a Metal2 ratio of 214 (at most 200) through
+# every repair after the detailed route in run R11
+repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 # Plain fill only: the kit's decap cells break Metal1 spacing (M1.b) beside

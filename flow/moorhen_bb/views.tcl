@@ -64,13 +64,20 @@ proc chip_report_slack {path} {
   puts [exec cat $path]
 }
 
-# Cells that repair left outside the core
+# Cells that repair left off the rows
 # Repair puts the first buffers of a pad's net beside the pad, in the ring
-# gap where no row lies. Each such cell moves to the nearest row before
-# legalization, which then moves it only a short way.
+# gap where no row lies, and buffers of a long wire over a track or an SRAM,
+# whose middle lies beyond the legalizer's reach. Each such cell moves to
+# the nearest row before legalization, which then moves it only a short way.
 proc chip_pull_into_rows {} {
-  set block [ord::get_db_block]
-  set core  [$block getCoreArea]
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
   set moved 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -78,7 +85,15 @@ proc chip_pull_into_rows {} {
       continue
     }
     set box [$inst getBBox]
-    if {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
+    set on_macro 0
+    foreach macro $macros {
+      if {[$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax] &&
+          [$box yMax] > [$macro yMin] && [$box yMin] < [$macro yMax]} {
+        set on_macro 1
+        break
+      }
+    }
+    if {!$on_macro && [$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] &&
         [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]} {
       continue
     }
@@ -95,7 +110,7 @@ proc chip_pull_into_rows {} {
     $inst setLocation [lindex $best 1] [lindex $best 2]
     incr moved
   }
-  puts "chip: $moved cells moved from outside the core onto the rows"
+  puts "chip: $moved cells moved from outside the core or off a block onto the rows"
 }
 
 # Standard cells of the chip level and their area in um2, without fill
