@@ -120,9 +120,12 @@ reason = "in test mode the reset synchronizers pass rst_n straight to every regi
 # ==========================================================================
 
 # The chip's own flops are swapped to scan flops and spliced into the four
-# chains ahead of their ends, in the layout
+# chains ahead of their ends, in the layout. In test mode the chains' last
+# flops drive rf1_txd, rf2_txd, rf4_txd and rf5_txd, which the RTL's pad
+# ring takes from scan outputs tied low, so equivalence holds test_mode low
+# too; the chains themselves are checked by the scan flush simulation.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan flops of the chip level are swapped in and stitched in the layout"
 

@@ -282,6 +282,12 @@ module radio_model #(
     logic txd_value;
     ctl_value = ctl;
     txd_value = txd;
+
+    // In test mode rf1, rf2, rf4 and rf5_txd carry the scan chains' outputs,
+    // which the radio does not read
+    if (in_test_mode && TRACK != 2) begin
+      txd_value = 1'b0;
+    end
     if (radio_abort[TRACK] || in_chip_reset) begin
       radio_abort[TRACK] = 0;
       reset_decoders();
