@@ -109,10 +109,29 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 0
      - 0
      - 130,399
+   * - R10
+     - chip
+     - routed, GDS, sign-off groups but drc (shift hold repair)
+     - -0.197
+     - -0.98
+     - +0.029
+     - 0
+     - 0 router
+     - 292,654
+   * - R12
+     - track
+     - R9's layout, full sign-off with --record: SIGNOFF PASS
+     - +0.741
+     - 0
+     - +0.043
+     - 0
+     - 0
+     - 130,399
 
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
 maximum RC. The records of the individual runs follow in this folder: r1_chip_standin.rst,
 r2_track_place.rst, r4_track_signoff.rst (R3, R4, R6), r5_chip_route.rst,
-r8_chip_signoff.rst (R7, R8) and r9_track_signoff.rst (R9). The file
+r8_chip_signoff.rst (R7, R8), r9_track_signoff.rst (R9, R12) and
+r10_chip_signoff.rst (R10). The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.

@@ -2,9 +2,9 @@
 .. r9_track_signoff.rst: track with chip-sized output drivers, sign-off
 .. ======================================================================
 
-==================================
-R9 Track sign-off with --record
-==================================
+=========================================
+R9 and R12 Track sign-off with --record
+=========================================
 
 Run R9 rebuilt the track from synthesis to GDS after one change, and ran
 the full sign-off with ``--record``, which wrote the track's rows of
@@ -58,5 +58,21 @@ these.
 * chan_filter.sv:210, ``product_valid`` stuck at 1
 * rf_ctl.sv:60, ``start_receive`` inverted where ``receive_pending`` clears
 
-The reports are in build/signoff/track_r9 of the run, which is not kept
-in the repository.
+Run R12 repeated the full sign-off with ``--record`` on the same layout
+after the bench's resets run gained a test-mode pulse while the schedule
+runs (interface section 11). The first survivor above then failed
+(track 1 on hop 00, expected 22), and the track signed off.
+
+::
+
+   SIGNOFF PASS track: 28 passed; not applicable: frozen, rebuilt,
+   levels, goals, faults, record
+
+Mutants were 26 of 30 (two others proved equivalent and replaced in the
+draw), control 17 of 20. The four survivors left are the window, clamp,
+product_valid and start_receive mutants above. None can change a pin:
+the window's found flag clears at every UL_OPEN, the clamp's input stays
+under about 320 with 12 taps, the filter's align strobe never meets the
+product cycle it guards, and a hop word always starts after the last
+UL_CLOSE. Every other figure equals R9's, and runs/signoff.csv was
+written again with the same values.
