@@ -248,7 +248,8 @@ def fill_metal(input_path, name, layer, direction, square, strip):
     fill_passes = [(cells[tile_name].cell_index(), pitch_box, kdb.Point(0, 0) if origin == "grid" else None)
                    for tile_name, pitch_box, origins in passes for origin in origins]
 
-    # Tiled fill
+    # Tiled fill. Filler already drawn, as in a block with its own fill,
+    # is kept clear like drawn metal.
     fill_cell = layout.create_cell(f"fill_{name.lower()}")
     processor = kdb.TilingProcessor()
     processor.threads = 1
@@ -258,6 +259,7 @@ def fill_metal(input_path, name, layer, direction, square, strip):
     processor.tile_border(TILE_BORDER, TILE_BORDER)
     processor.frame = frame
     processor.input("metal", top.begin_shapes_rec(layout.layer(layer, 0)))
+    processor.input("filler", top.begin_shapes_rec(layout.layer(layer, FILLER)))
     processor.input("nofill", top.begin_shapes_rec(layout.layer(layer, NOFILL)))
     processor.input("nometal", top.begin_shapes_rec(layout.layer(*NO_METAL_FILLER)))
     processor.input("trans", top.begin_shapes_rec(layout.layer(*TRANS)))
@@ -265,7 +267,7 @@ def fill_metal(input_path, name, layer, direction, square, strip):
     processor.var("half_space", um(HALF_SPACE))
     processor.var("trans_space", um(TRANS_SPACE))
     processor.output("fill", TileFill(fill_cell, fill_passes))
-    processor.queue("_output(fill, (ground & _tile) - metal.sized(half_space) - nofill - nometal"
+    processor.queue("_output(fill, (ground & _tile) - (metal + filler).sized(half_space) - nofill - nometal"
                     " - trans.sized(trans_space))")
     processor.execute(f"{name} fill")
     return tiles, placements(layout, fill_cell), time.time() - start
