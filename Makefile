@@ -70,7 +70,10 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; exit $$status
 
+# Every part runs, and the target fails at the end if any part failed
 signoff: track-final chip-final
-	signoff run signoff/track.toml --record -j $(THREADS)
-	signoff run signoff/moorhen_bb.toml --record -j $(THREADS)
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/track.toml --record -j $(THREADS) || status=1; \
+	signoff run signoff/moorhen_bb.toml --record -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

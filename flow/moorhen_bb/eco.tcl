@@ -100,6 +100,42 @@ proc eco_upsize_drivers {} {
   puts "eco: [dict size $drivers] drivers over a limit, $resized resized, $buffered buffered"
 }
 
+# A buffer beside each gate pin that the antenna check still names
+# Diodes did not help one clock leaf of the host receive domain: its Metal2
+# ratio stayed 214 (at most 200) at a reset synchronizer's clock pin
+# through every round in run R11. A buffer next to the pin takes the long
+# wire on its larger input gate, and drives the pin over a short one.
+proc eco_buffer_antenna_pins {report} {
+  set block  [ord::get_db_block]
+  set net    ""
+  set pin    ""
+  set pins   [dict create]
+  foreach line [split [exec cat $report] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {$pin ne "" && [string match "*(VIOLATED)*" $line]} {
+      dict set pins $pin $net
+    }
+  }
+  set buffered 0
+  dict for {pin net} $pins {
+    set inst [eco_find_inst [file dirname $pin]]
+    set load [get_pins -quiet $pin]
+    if {$inst eq "NULL" || [llength $load] == 0 || [[$inst getMaster] isBlock]} {
+      puts "eco: antenna pin $pin left to the diode repair"
+      continue
+    }
+    lassign [$inst getLocation] x y
+    incr buffered
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $load \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_antenna_buffer_$buffered -net_name eco_antenna_net_$buffered
+  }
+  puts "eco: [dict size $pins] antenna pins, $buffered buffered"
+  return $buffered
+}
+
 # Instances by the names that reports print, with or without escapes
 proc eco_find_inst {name} {
   set block [ord::get_db_block]
@@ -131,6 +167,21 @@ if {$to_route == 0} {
     exit
   }
 } else {
+  detailed_route -output_drc $build/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# Antenna pins that the route left, each behind a buffer of its own
+if {[check_antennas -report_file $build/${eco_out}_antenna.rpt]} {
+  remove_fillers
+  set before [chip_snapshot]
+  global_route -start_incremental
+  eco_buffer_antenna_pins $build/${eco_out}_antenna.rpt
+  chip_pull_into_rows
+  detailed_placement
+  chip_release_touched_nets $before
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
   detailed_route -output_drc $build/${eco_out}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
