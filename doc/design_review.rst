@@ -214,7 +214,9 @@ way. The faults found and their fixes are these.
        mux. ``scan_en`` is left free in the 40 ns test mode, with no case
        analysis on it, so capture paths are timed as well as shift
        paths. No functional crossing exception applies in that mode.
-     - The shift-mode timing run (planned).
+     - Sign-off timing in mode shift on the routed chip, runs R10 and
+       R11: setup, hold and removal pass at every corner, after the
+       shift-mode hold repair (flow/moorhen_bb/cts_shift.tcl).
    * - R2-6
      - A host write took effect before the packet's CRC was checked, so
        a corrupted packet wrote a wrong value and was then answered

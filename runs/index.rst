@@ -118,6 +118,15 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 0
      - 0 router
      - 292,654
+   * - R11
+     - chip
+     - maximum-RC estimates, ECO; sign-off groups but drc
+     - +0.116
+     - 0
+     - +0.018
+     - 0
+     - 0 router, 1 antenna net
+     - 293,864
    * - R12
      - track
      - R9's layout, full sign-off with --record: SIGNOFF PASS
@@ -127,11 +136,21 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 0
      - 0
      - 130,399
+   * - R13
+     - chip
+     - R11 with antenna and capacitance ECO, own fill; full sign-off with
+       --record: SIGNOFF OPEN (mutants)
+     - +0.115
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 293,878
 
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
 maximum RC. The records of the individual runs follow in this folder: r1_chip_standin.rst,
 r2_track_place.rst, r4_track_signoff.rst (R3, R4, R6), r5_chip_route.rst,
-r8_chip_signoff.rst (R7, R8), r9_track_signoff.rst (R9, R12) and
-r10_chip_signoff.rst (R10). The file
+r8_chip_signoff.rst (R7, R8), r9_track_signoff.rst (R9, R12),
+r10_chip_signoff.rst (R10) and r13_chip_signoff.rst (R11, R13). The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.

@@ -31,6 +31,7 @@ OWN_TRACK_SPEF_FAST ?= $(or $(wildcard $(OWN_TRACK)/final_fast.spef),$(OWN_TRACK
 # scripts say which
 OWN_CHIP_NETLIST ?= $(OWN_CHIP)/final.v
 OWN_CHIP_SPEF    ?= $(OWN_CHIP)/final_nominal.spef
+OWN_CHIP_SPEF_SLOW ?= $(OWN_CHIP)/final_slow.spef
 OWN_CHIP_LATEST  ?= $(firstword $(wildcard $(OWN_CHIP)/final.odb $(OWN_CHIP)/route.odb $(OWN_CHIP)/cts.odb \
                                            $(OWN_CHIP)/place.odb))
 OWN_CHIP_CLOCKED ?= $(firstword $(wildcard $(OWN_CHIP)/final.odb $(OWN_CHIP)/route.odb $(OWN_CHIP)/cts.odb))
@@ -51,10 +52,8 @@ own_run = @mkdir -p $(OWN_BUILD); $(2) > $(OWN_BUILD)/$(1).log 2>&1; status=$$?;
 own_bad = @mkdir -p $(OWN_BAD); if $(2) > $(OWN_BAD)/$(1).log 2>&1; then cat $(OWN_BAD)/$(1).log; \
   echo "$(1): the check passed on a damaged input"; exit 1; fi; grep -H '$(strip $(3))' $(OWN_BAD)/$(1).log
 
-.PHONY: own-checks scan-flush scan-flush-bad flat-timing flat-timing-bad current-density current-density-bad \
+.PHONY: scan-flush scan-flush-bad flat-timing flat-timing-bad current-density current-density-bad \
         clock-skew clock-skew-bad
-
-own-checks: scan-flush flat-timing current-density clock-skew
 
 # ==========================================================================
 # Scan flush
@@ -86,7 +85,7 @@ scan-flush-bad:
 flat-timing:
 	$(call own_run,flat_timing,$(OWN_PYTHON) tests/flat_timing/flat_timing.py \
 	  --track-netlist $(OWN_TRACK_NETLIST) --track-spef-slow $(OWN_TRACK_SPEF_SLOW) \
-	  --track-spef-fast $(OWN_TRACK_SPEF_FAST) --chip-netlist $(OWN_CHIP_NETLIST) --chip-spef $(OWN_CHIP_SPEF) \
+	  --track-spef-fast $(OWN_TRACK_SPEF_FAST) --chip-netlist $(OWN_CHIP_NETLIST) --chip-spef $(OWN_CHIP_SPEF) --chip-spef-slow $(OWN_CHIP_SPEF_SLOW) \
 	  --chip-odb '$(OWN_CHIP_LATEST)' --jobs $(OWN_THREADS) --out $(OWN_BUILD)/flat_timing)
 
 # Every single-drive buffer of the track replaced by a delay cell
@@ -95,7 +94,7 @@ flat-timing-bad:
 	sed 's/^ sg13g2_buf_1 / sg13g2_dlygate4sd3_1 /' $(OWN_TRACK_NETLIST) > $(OWN_BAD)/track_slow_buffers.v
 	$(call own_bad,flat_timing,$(OWN_PYTHON) tests/flat_timing/flat_timing.py \
 	  --track-netlist $(OWN_BAD)/track_slow_buffers.v --track-spef-slow $(OWN_TRACK_SPEF_SLOW) \
-	  --track-spef-fast $(OWN_TRACK_SPEF_FAST) --chip-netlist $(OWN_CHIP_NETLIST) --chip-spef $(OWN_CHIP_SPEF) \
+	  --track-spef-fast $(OWN_TRACK_SPEF_FAST) --chip-netlist $(OWN_CHIP_NETLIST) --chip-spef $(OWN_CHIP_SPEF) --chip-spef-slow $(OWN_CHIP_SPEF_SLOW) \
 	  --chip-odb '$(OWN_CHIP_LATEST)' --modes func --jobs $(OWN_THREADS) --out $(OWN_BAD)/flat_timing, \
 	  ^FAIL: negative slack: .*func slow setup)
 

@@ -34,9 +34,14 @@ check-floorplan-chip:
 # Utilization over both levels
 # ==========================================================================
 
+# The routed databases count the clock trees and the repairs, which the
+# plan's formula must hold too; before routing the placed ones stand in
+UTIL_TRACK_ODB ?= $(firstword $(wildcard build/track/final.odb) $(TRACK_PLACED_ODB))
+UTIL_CHIP_ODB  ?= $(firstword $(wildcard build/moorhen_bb/final.odb) $(CHIP_PLACED_ODB))
+
 utilization:
-	$(CHECK_ODB_PYTHON) tests/utilization/utilization.py --track-odb $(TRACK_PLACED_ODB) \
-	  --chip-odb $(CHIP_PLACED_ODB)
+	$(CHECK_ODB_PYTHON) tests/utilization/utilization.py --track-odb $(UTIL_TRACK_ODB) \
+	  --chip-odb $(UTIL_CHIP_ODB)
 
 # ==========================================================================
 # Macro paths

@@ -103,6 +103,7 @@ def main():
     parser.add_argument("--track-spef-fast", required=True)
     parser.add_argument("--chip-netlist", default="")
     parser.add_argument("--chip-spef", default="")
+    parser.add_argument("--chip-spef-slow", default="", help="chip parasitics at maximum RC for the slow corner")
     parser.add_argument("--chip-odb", default="", help="placed chip, timed with estimated parasitics")
     parser.add_argument("--modes", nargs="+", default=["func", "mbist", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
@@ -129,9 +130,13 @@ def main():
         else:
             print(f"  chip netlist       {chip_netlist} (routed)")
             print(f"  chip parasitics    {chip_spef} (extracted)")
+        chip_spefs = {corner: chip_spef for corner in args.corners}
+        if args.chip_spef_slow and not placed:
+            chip_spefs["slow"] = require(args.chip_spef_slow, "chip parasitics (slow)")
+            print(f"  chip parasitics    {chip_spefs['slow']} (slow, extracted at maximum RC)")
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            futures = [pool.submit(run_session, args, out, chip_netlist, chip_spef, mode, corner)
+            futures = [pool.submit(run_session, args, out, chip_netlist, chip_spefs[corner], mode, corner)
                        for mode in args.modes for corner in args.corners]
             sessions = [future.result() for future in futures]
     except CheckError as error:

@@ -10,80 +10,87 @@ slot buffers and two process images that the host reads and writes over a
 SRAMs, memory BIST and four scan chains. The radio track is a hardened
 partition placed five times.
 
-![Routed chip: pad ring, five track outlines, center SRAMs and logic](runs/chip_routed.png)
+![Routed chip (run R13): pad ring, five track outlines, center SRAMs and logic](runs/chip_routed.png)
 
-**The design is not signed off.** The status below names each open item.
+**The chip is not signed off.** The track signs off (run R12, SIGNOFF
+PASS). The chip's full sign-off run R13 ends SIGNOFF OPEN with one open
+check, the mutant score, listed in signoff/pending. The own utilization
+check fails on the routed databases. Both are described under Status.
 
 ## Targets and results
 
-Each figure names the run that produced it (runs/index.rst) and the commit
-of the RTL and scripts it was run on.
+Each figure names the run that produced it (runs/index.rst and the run
+records in runs/). Runs R12 and R13 are on the commits of this pass; the
+RTL is frozen at commit 718ebe1.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.597 ns; chip -0.926 ns (30 endpoints, track buf_rdata to pd_mover) | R6, R8 sign-off |
-| Hold, every mode and corner | slack >= 0 | track +0.046 ns; chip func +0.032 ns, shift -1.714 ns | R6, R8 sign-off |
-| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | bench workload |
-| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency |
-| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | bench mbist |
-| Scan chains | four, lengths within 5% | 1,828 flops each, 0.0% spread; flush simulation passes on the clock-tree netlist | R5, tests/scan_flush |
-| No test logic at macro pins | none | PASS | tests/macro_paths, R5 placed chip |
-| Square core, utilization | 53% by the plan's formula | 1580 x 1580 um, 53.5% | R5 |
-| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels (sign-off routing) | R6, R8 sign-off |
-| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.026%, chip 0.484% | R6, R8 sign-off |
-| Current density | within the LEF's DC limits | worst ratio 0.344 (chip Metal1), pads 0.14 | tests/current_density, R5 clock-tree database |
-| Cell count | about 31,000 (estimate) | 5 x 6,366 (track) + about 11,950 (chip) = about 43,800 at TAPS 12 | R6, R5 synthesis |
+| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.741 ns; chip +0.115 ns (func and mbist), shift +20.5 ns | R12, R13 sign-off |
+| Hold and removal, every mode and corner | slack >= 0 | track +0.043 ns; chip +0.018 ns | R12, R13 sign-off |
+| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | R13 bench workload |
+| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency on the frozen RTL |
+| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | R13 bench mbist |
+| Scan chains | four, lengths within 5% | 1,831 to 1,832 flops; flush passes on the routed chip and track netlists | tests/scan_flush on R13 |
+| No test logic at macro pins | none | PASS | tests/macro_paths |
+| Square core, utilization | 53% by the plan's formula | 1580 x 1580 um core, 2306 um die; 56.2% on the routed databases (FAIL), 53.5% on the placed ones | tests/utilization on R13 |
+| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R12, R13 sign-off |
+| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.037%, chip 0.50% at 74.9 mW | R12, R13 sign-off |
+| Current density | within the LEF's DC limits | worst ratio 0.458 (chip Metal1), supply pads 0.064 | tests/current_density on R13 |
+| DRC and LVS | clean | track and chip: 0 markers, LVS pass | R12, R13 sign-off |
+| Cell count | about 31,000 (estimate) | 43,757 (5 x 6,364 track + 11,937 chip logic cells) at TAPS 12 | R12, R13 sign-off |
 
 ## Status
 
-Figures come from the runs in runs/index.rst on the commits that the run
-records name. What holds and what is open is summarized here. Every open
-item also stands in signoff/pending with its figure.
-
 Closed in this pass:
 
-* RTL of both levels, with the chip testbench passing its five runs under
-  `signoff --only design,bench`, coverage of 98.3% of lines and 97.9% of
-  branches, the hop-loop latency test, the four-state reset check, and the
-  two protocol models.
-* The track through routing to GDS. Its sign-off run R6 passes every
-  layout, deck and timing check (DRC 0, LVS clean, setup +0.597 ns, hold
-  +0.046 ns, IR 0.026%).
-* The chip through routing to GDS with seal ring and fill (run R8): 0
-  router violations, 0 antenna violations, and the whole layout group of
-  sign-off passing (IR 0.484%).
-* Scan of both levels: four chains of 1,828 flops, flushed in simulation
-  on the track's final netlist and the chip's clock-tree netlist.
+* The track signs off in full (run R12): timing, electrical, DRC, LVS, IR,
+  gate-level simulation, equivalence, coverage and mutants (26 of 30).
+  Its outputs are sized for 0.35 pF of chip wire.
+* The chip from RTL to a filled, sealed GDS (run R13). Its full sign-off
+  passes 29 checks, setup, hold, removal, slew, capacitance, clock slew,
+  antenna, DRC (863 rules and density), LVS, IR, gate-level simulation
+  and equivalence among them.
+* Shift-mode hold and removal at the chip, by a repair under the shift
+  constraints with delay chains on the scan_en and rst_n trunks
+  (design review R2-5).
+* The chip's slow-corner estimates carry sign-off's maximum-RC
+  capacitance, and an ECO stage repairs the routed chip on parasitics
+  extracted as sign-off extracts them.
+* The chip's own tiled fill (flow/moorhen_bb/fill.py) brings Activ,
+  GatPoly and Metal1 to Metal5 within the kit's density rules.
+* slot_sched joins a track only once its reset has ended, with one join
+  decision for the hop load and the last SUB_END. The unit test
+  tests/sched join fails on the old RTL at three release offsets and
+  passes now.
+* Coverage is part of CI (`make ci`). The own checks pass on R13 but
+  utilization: flat timing across both levels (+0.115 ns setup, +0.021
+  ns hold), scan flush of both levels, four-state reset, hop-loop
+  latency, macro paths, floorplan and scan targets, current density and
+  clock skew.
 
 Open:
 
-* Chip setup at the slow corner, -0.926 ns on 30 endpoints. The track's
-  `buf_rdata` pins come straight from the SRAM capture registers at the
-  track's inner edge and drive 0.31 pF of chip wire to `pd_mover`. The fix
-  is a port register or a stronger port driver in the track.
-* Chip hold and removal in shift mode (-1.714 ns and -2.304 ns), because
-  hold is repaired in the functional mode only. A hold-repair pass with the
-  shift constraints is needed.
-* Chip slew and capacitance (32 and 11 pins) and one clock-slew miss.
-* Chip DRC was not finished (density of Activ, GatPoly and Metal2 below
-  their minimums with the current fill) and chip LVS was not run.
-* Mutants: 25 of 30 caught at the chip level against 26 required (control
-  logic 18 of 20 passes). Of the five survivors, three change no output at
-  the pins, one (a discriminator clamp) cannot be reached, and one (a lost
-  reset in a track's reset synchronizer) shows only at the cycle of the
-  slot_sched defect below.
-* slot_sched counts a track as joined when `TRACK_RESET` falls in the
-  cycle of the last sub-cycle's `SUB_END`, while the track is still in its
-  three-cycle reset and drops that `SUB_END`. The track then sends its next
-  downlink without a hop control word. It was found with a scratch bench
-  that forces the register at that cycle, because a host cannot aim a
-  write at one cycle. The fix is to count a track as joining from the
-  third cycle after its reset falls. Gatesim has not been rerun since the bench's
-  reset sequence was fixed.
+* Chip mutants: 25 of 30 caught, 26 needed (control logic 18 of 20
+  passes). No survivor can change a pin, for the reasons given in
+  signoff/pending. The track reaches 26 of 30 with the same bench.
+* Utilization: the routed databases give 56.2% by the plan's formula,
+  outside 53 +/- 3%. Clock trees, hold and repair buffers and the ECO
+  added about 3 points after placement. A core of 1,626.6 um would give
+  53%, and with the plan's ring of 320 um and core ring of 40 um a die of
+  2,346.6 um. The floorplan has not been redrawn to it.
 * The cell count is about 43,800 against the planned 31,000, with TAPS at
   its smallest value of 12 (design review DR-11, run record R2).
-* `make signoff` has not been run from a clean checkout, and the RTL is not
-  frozen.
+* Flat timing reads the track's one nominal SPEF at both corners; the
+  chip's side uses the slow corner's maximum-RC extraction.
+* `make signoff` from a clean checkout: see the run record of R14 in
+  runs/index.rst.
+
+## RTL freeze
+
+The RTL is frozen at commit 718ebe1, the slot_sched join fix, which the
+unit test tests/sched join called for. Every run of this pass from R10 on
+used it. A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 ## Using the repository
 
