@@ -146,11 +146,21 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 0
      - 0
      - 293,878
+   * - R14
+     - both
+     - make signoff from a clean clone: track PASS, chip OPEN (mutants),
+       figures equal to R12 and R13
+     - +0.115
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 293,878
 
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
 maximum RC. The records of the individual runs follow in this folder: r1_chip_standin.rst,
 r2_track_place.rst, r4_track_signoff.rst (R3, R4, R6), r5_chip_route.rst,
 r8_chip_signoff.rst (R7, R8), r9_track_signoff.rst (R9, R12),
-r10_chip_signoff.rst (R10) and r13_chip_signoff.rst (R11, R13). The file
+r10_chip_signoff.rst (R10) and r13_chip_signoff.rst (R11, R13, R14). The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.

@@ -89,3 +89,27 @@ outside 53 +/- 3 %, where the placed ones had read 53.5 %. A core of
 1,626.6 um would bring it to 53 %. Flat timing across both levels read
 +0.115 ns setup (slow, maximum RC) and +0.021 ns hold, with the track's
 one nominal SPEF at both corners.
+
+R14 Clean checkout
+==================
+
+Run R14 ran ``make signoff THREADS=4`` in a fresh clone with an empty
+build folder: both levels from RTL to GDS, the full sign-off of each with
+``--record``, and the own checks. The clone was taken at commit e69a4f9
+and brought to 10931fb before the chip's ECO stage (a fix of eco.tcl that
+R13 also ran with), and to b445eda before the own checks (their reading of
+the routed databases). The verdicts were these.
+
+::
+
+   SIGNOFF PASS track: 28 passed; not applicable: frozen, rebuilt,
+   levels, goals, faults, record
+   SIGNOFF OPEN moorhen_bb (not signed off): 29 passed; open: mutants;
+   not applicable: frozen, rebuilt, faults, record
+
+Every figure of the chip's report equalled R13's (99 of 100; the one
+apart is the wall time of the RTL simulation), and runs/signoff.csv was
+written with the same values. The own checks passed but utilization
+(56.2 %, as on R13), so ``make signoff`` ended with exit status 2. The
+clean build took 108 minutes from the clone to the end of the own checks
+at four threads.

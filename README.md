@@ -62,6 +62,10 @@ Closed in this pass:
   decision for the hop load and the last SUB_END. The unit test
   tests/sched join fails on the old RTL at three release offsets and
   passes now.
+* `make signoff` from a clean clone (run R14) rebuilt both levels and
+  reproduced every sign-off figure of R12 and R13; it ends with a failure
+  status only because of the utilization check below. CI (`.ci/run`)
+  passed in a fresh clone with an empty HOME in about 7 minutes.
 * Coverage is part of CI (`make ci`). The own checks pass on R13 but
   utilization: flat timing across both levels (+0.115 ns setup, +0.021
   ns hold), scan flush of both levels, four-state reset, hop-loop
@@ -82,8 +86,6 @@ Open:
   its smallest value of 12 (design review DR-11, run record R2).
 * Flat timing reads the track's one nominal SPEF at both corners; the
   chip's side uses the slow corner's maximum-RC extraction.
-* `make signoff` from a clean checkout: see the run record of R14 in
-  runs/index.rst.
 
 ## RTL freeze
 
@@ -114,6 +116,7 @@ levels, and the floorplan and scan-target check. Other targets:
 | `make hop-latency`, `make reset-x` | hop-loop latency and four-state reset checks |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make track-final`, `make chip-final` | each level to routed GDS |
+| `make chip-eco` | the chip's ECO on the routed database (part of `chip-final`) |
 | `make signoff` | every level from a clean checkout, then sign-off and the own checks |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
