@@ -121,3 +121,11 @@ max = 15
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 25000
+
+# Outline at RTL freeze: a square core at 53% utilization of the standard
+# cells and SRAMs of both levels (1,402,245 um2 routed), 1,626.6 um a side,
+# inside the 363 um pad-ring margin; the window is 52% to 54%
+[[goal]]
+figure = "die_area_um2"
+min = 5460000
+max = 5610000
