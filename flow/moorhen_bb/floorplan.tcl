@@ -121,20 +121,26 @@ set total_area [expr {$cell_area + $sram_area + $track_count * ($track_cell_area
 # Core and die
 # ==========================================================================
 
-# Square core at the target utilization
+# Square core at the target utilization, fixed at RTL freeze
+# The plan (doc/plan.rst, "Outline") takes the areas from the routed
+# databases of run R13: standard cells and SRAMs of both levels, with clock
+# trees, hold repair and ECO, 1,402,245 um2. At 53% that is a core of
+# 1,626.6 um a side. Sizing from the placed areas, as before, gave a core
+# that the later stages filled to 56.2%. The placed areas are still
+# reported below, to show the headroom left for those stages.
 # The core can't be narrower than two tracks with their gap, nor lower than
-# three tracks with the two channels around track 3. The channel below track
-# 3 carries the inner ports of tracks 3 and 5, about 250 wires, which take
-# about 106 um (floorplan.py counts them); both channels are kept alike.
+# three tracks with the two channels around track 3 (floorplan.py counts
+# the wires of each channel).
+set frozen_area  1402245.0
 set site_width   0.48
 set row_height   3.78
 set track_gap    40.0
 set channel      110.0
 set fit_width    [expr {2 * $track_width + $track_gap}]
 set fit_height   [expr {3 * $track_height + 2 * $channel}]
-set target_side  [expr {sqrt($total_area / $utilization)}]
+set target_side  [expr {sqrt($frozen_area / $utilization)}]
 set core_side    [expr {max($target_side, $fit_width, $fit_height)}]
-set core_height  [expr {ceil($core_side / $row_height) * $row_height}]
+set core_height  [expr {round($core_side / $row_height) * $row_height}]
 set core_width   [expr {round($core_height / $site_width) * $site_width}]
 
 # Ring from the die edge: seal-ring offset 70, bond pad 70, I/O cell 180
@@ -167,12 +173,15 @@ puts $report [format "%-34s %12d" "SRAMs, chip level" $sram_count]
 puts $report [format "%-34s %12.1f" "SRAM area, chip level (um2)" $sram_area]
 puts $report [format "%-34s %12.1f" "SRAM area, tracks (um2)" [expr {$track_count * $track_sram_area}]]
 puts $report [format "%-34s %12.1f" "cells and SRAMs, all levels (um2)" $total_area]
-puts $report [format "%-34s %12.2f" "core side at 53% (um)" $target_side]
+puts $report [format "%-34s %12.1f" "routed at freeze, all levels (um2)" $frozen_area]
+puts $report [format "%-34s %12.2f" "core side at 53% of it (um)" $target_side]
 puts $report [format "%-34s %12.2f x %.2f" "core side for the tracks (um)" $fit_width $fit_height]
 puts $report [format "%-34s %12.2f x %.2f" "core (um)" $core_width $core_height]
 puts $report [format "%-34s %12.2f x %.2f" "die (um)" $die_side $die_side]
-puts $report [format "%-34s %12.1f" "utilization, all levels (%)" \
+puts $report [format "%-34s %12.1f" "utilization, placed areas (%)" \
   [expr {100.0 * $total_area / ($core_width * $core_height)}]]
+puts $report [format "%-34s %12.1f" "utilization, routed at freeze (%)" \
+  [expr {100.0 * $frozen_area / ($core_width * $core_height)}]]
 close $report
 puts [exec cat $build/floorplan.rpt]
 

@@ -22,7 +22,7 @@ except ImportError:
         sys.exit(1)
 
 target_pct = 53.0
-tolerance_pct = 3.0
+tolerance_pct = 1.0
 track_master = "track"
 track_count = 5
 sram_count = 8
