@@ -138,5 +138,5 @@ reason = "scan flops of the chip level are swapped in and stitched in the layout
 # them to build/moorhen_bb/power_sources.toml for the die it built.
 [power]
 mode        = "func"
-sources.VDD = [["TopMetal2", 2006.00, 1184.99], ["TopMetal2", 1184.99, 2006.00], ["TopMetal2", 1184.99, 300.00], ["TopMetal2", 300.00, 1288.99]]
-sources.VSS = [["TopMetal2", 1996.00, 1211.65], ["TopMetal2", 1211.65, 1996.00], ["TopMetal2", 1211.65, 310.00], ["TopMetal2", 310.00, 1315.65]]
+sources.VDD = [["TopMetal2", 2052.00, 1209.99], ["TopMetal2", 1209.99, 2052.00], ["TopMetal2", 1209.99, 300.00], ["TopMetal2", 300.00, 1315.99]]
+sources.VSS = [["TopMetal2", 2042.00, 1236.65], ["TopMetal2", 1236.65, 2042.00], ["TopMetal2", 1236.65, 310.00], ["TopMetal2", 310.00, 1342.65]]
