@@ -70,10 +70,20 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; exit $$status
 
-# Every part runs, and the target fails at the end if any part failed
+# Every part runs, and the target fails at the end if any part failed. The
+# record check compares each level's figures with runs/signoff.csv.
 signoff: track-final chip-final
+	status=0; \
+	signoff run signoff/track.toml -j $(THREADS) || status=1; \
+	signoff run signoff/moorhen_bb.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# After a change that moves the figures: renews runs/signoff.csv, which is
+# then committed with the reason in its message
+.PHONY: signoff-record
+signoff-record: track-final chip-final
 	status=0; \
 	signoff run signoff/track.toml --record -j $(THREADS) || status=1; \
 	signoff run signoff/moorhen_bb.toml --record -j $(THREADS) || status=1; \
-	$(MAKE) own-checks || status=1; \
 	exit $$status
