@@ -314,6 +314,59 @@ on Metal5 between the power straps. A routed track is placed only in R0,
 MX, MY or R180, because its layers keep their preferred directions and
 track pitches.
 
+4.3 Outline at RTL freeze
+-------------------------
+
+The first pass sized the core from the placed areas, and the clock trees,
+hold repair and the ECO then added about three points, so the routed chip
+of run R13 read 56.2% on a 1,580 um core. The outline is now fixed from
+the routed areas at RTL freeze and no longer moves with placement. The
+areas are those of the routed databases of run R13, counted as the
+utilization script counts them (section 7.1).
+
+=====================================  ==============  ===========================
+Item                                   Value           Derivation
+=====================================  ==============  ===========================
+standard cells and SRAMs, both levels  1,402,245 um2   routed databases, run R13
+core side at 53%                       1,626.6 um      sqrt(1,402,245 / 0.53)
+core, on the row and site grid         1,625.28 x      430 rows of 3.78 um,
+                                       1,625.40 um     3,386 sites of 0.48 um
+margin, die edge to core               359.5 to        seal ring, pad ring and
+                                       362.9 um        core ring (section 4.1)
+die side                               2,352 um        1,625.4 + 2 x 362.9,
+                                                       rounded up
+die area                               5,531,904 um2   52% to 54% gives 5.46 to
+                                                       5.61 mm2
+=====================================  ==============  ===========================
+
+The scripts place every object by query from the core's size, so the
+larger core moved them as follows (floorplan stage of run R15, against
+R13).
+
+=====================================  ======================  ======================
+Object                                 Run R13 (1,580 um)      Run R15 (1,625.4 um)
+=====================================  ======================  ======================
+gap between the tracks, x              92 um                   137 um
+tracks 1 and 2, y                      1,141.6 to 1,580.0      1,186.9 to 1,625.4
+track 3, y                             570.8 to 1,009.3        593.5 to 1,031.9
+channels beside track 3                132.3 um each           155.0 um each
+SRAM pin channels (hop, images)        60.5 and 121.1 um       75.7 and 151.3 um
+host receive region                    x 0 to 99.8             x 0 to 99.8
+clk_rst region                         east 300 um             east 300 um
+pads an edge, fillers                  16 pads, 188 fillers    16 pads, 232 fillers
+power grid                             75.6 um strap pitch     75.6 um strap pitch
+=====================================  ======================  ======================
+
+The tracks stay on their pad edges, with the ``rf_`` pins toward their pads
+and the inner ports toward the center. The extra width goes into the
+column between the tracks, where the chip's own logic lies, and the extra
+height into the channels beside track 3 and the SRAM band, so the SRAM
+pins keep facing their logic and host_link stays by the west pads. The
+cross-die wires from slot_sched to the tracks grow by up to about 45 um.
+The pad ring keeps 16 pads an edge in the same order, spread over the
+longer edge with 11 more fillers an edge, and the power grid keeps its
+pitch with more straps.
+
 5 Budgets
 =========
 

@@ -124,7 +124,7 @@ $(CHIP_BUILD)/cts.odb: $(CHIP_BUILD)/cts.stamp
 	$(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/cts_shift.tcl,cts_shift)
 	@cat $(CHIP_BUILD)/cts_shift_before.rpt $(CHIP_BUILD)/cts_shift.rpt
 
-chip-route: $(CHIP_BUILD)/route.odb
+chip-route: $(CHIP_BUILD)/chip_congestion.png $(CHIP_BUILD)/route.odb
 
 $(CHIP_BUILD)/route_global.stamp: $(CHIP_BUILD)/cts.odb chip-force
 	$(call chip_stamp,$(CHIP_BUILD)/cts.odb $(CHIP_COMMON) $(CHIP_TRACK) $(CHIP_SDC) $(CHIP_FLOW)/route_global.tcl,)
@@ -132,6 +132,14 @@ $(CHIP_BUILD)/route_global.stamp: $(CHIP_BUILD)/cts.odb chip-force
 $(CHIP_BUILD)/route_global.odb: $(CHIP_BUILD)/route_global.stamp
 	$(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/route_global.tcl,route_global)
 	@cat $(CHIP_BUILD)/route_global.rpt
+
+# Congestion map of the global route, judged before detailed routing
+$(CHIP_BUILD)/congestion.stamp: $(CHIP_BUILD)/route_global.odb chip-force
+	$(call chip_stamp,$(CHIP_BUILD)/route_global.odb $(CHIP_FLOW)/congestion.py,)
+
+$(CHIP_BUILD)/chip_congestion.png: $(CHIP_BUILD)/congestion.stamp
+	$(call chip_run,$(CHIP_PYTHON) $(CHIP_FLOW)/congestion.py $(CHIP_BUILD)/route_global.odb $@,congestion)
+	@grep "^congestion:" $(CHIP_BUILD)/congestion.log
 
 $(CHIP_BUILD)/route.stamp: $(CHIP_BUILD)/route_global.odb chip-force
 	$(call chip_stamp,$(CHIP_BUILD)/route_global.odb $(CHIP_COMMON) $(CHIP_FLOW)/route.tcl $(CHIP_FLOW)/reroute.tcl,$(CHIP_ROUTE_THREADS))
@@ -157,7 +165,7 @@ $(CHIP_BUILD)/eco.odb: $(CHIP_BUILD)/eco.stamp
 	ECO_IN=eco1 ECO_OUT=eco ROUTE_THREADS=$(CHIP_ROUTE_THREADS) $(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/eco.tcl,eco2)
 	@cat $(CHIP_BUILD)/eco_before.rpt
 
-chip-final: $(CHIP_BUILD)/final.gds
+chip-final: $(CHIP_BUILD)/final.gds $(CHIP_BUILD)/chip_congestion.png
 
 $(CHIP_BUILD)/final.stamp: $(CHIP_BUILD)/eco.odb chip-force
 	$(call chip_stamp,$(CHIP_BUILD)/eco.odb $(CHIP_COMMON) $(CHIP_TRACK) $(CHIP_SDC) \
