@@ -20,24 +20,30 @@ export TRACK_LEF TRACK_LIB_SLOW TRACK_LIB_FAST TRACK_LIB_TYP
 # Inputs
 # ==========================================================================
 
-# Track: routed, extracted, one parasitics file unless the flow writes one a corner
+# Track: routed and extracted
 OWN_TRACK_ODB       ?= $(OWN_TRACK)/final.odb
 OWN_TRACK_NETLIST   ?= $(OWN_TRACK)/final.v
 OWN_TRACK_SPEF      ?= $(OWN_TRACK)/final.spef
-OWN_TRACK_SPEF_SLOW ?= $(or $(wildcard $(OWN_TRACK)/final_slow.spef),$(OWN_TRACK_SPEF))
-OWN_TRACK_SPEF_FAST ?= $(or $(wildcard $(OWN_TRACK)/final_fast.spef),$(OWN_TRACK_SPEF))
 
 # Chip: routed when it exists; until then its latest database, and the
 # scripts say which
 OWN_CHIP_NETLIST ?= $(OWN_CHIP)/final.v
 OWN_CHIP_SPEF    ?= $(OWN_CHIP)/final_nominal.spef
-OWN_CHIP_SPEF_SLOW ?= $(OWN_CHIP)/final_slow.spef
 OWN_CHIP_LATEST  ?= $(firstword $(wildcard $(OWN_CHIP)/final.odb $(OWN_CHIP)/route.odb $(OWN_CHIP)/cts.odb \
                                            $(OWN_CHIP)/place.odb))
 OWN_CHIP_CLOCKED ?= $(firstword $(wildcard $(OWN_CHIP)/final.odb $(OWN_CHIP)/route.odb $(OWN_CHIP)/cts.odb))
 OWN_CHIP_EXTRACTED = $(if $(filter %/final.odb,$(1)),$(wildcard $(OWN_CHIP_SPEF)))
 OWN_CHIP_SOURCES ?= $(OWN_CHIP)/power_sources.toml
 OWN_SIGNOFF      ?= build/signoff
+
+# Both levels as sign-off exported and extracted them
+OWN_FLAT_CHIP_NETLIST    ?= $(OWN_SIGNOFF)/moorhen_bb/layout/final.v
+OWN_FLAT_TRACK_NETLIST   ?= $(OWN_SIGNOFF)/track/layout/final.v
+OWN_FLAT_CHIP_SPEF_SLOW  ?= $(OWN_SIGNOFF)/moorhen_bb/parasitics/slow_1p08V_125C.spef
+OWN_FLAT_CHIP_SPEF_FAST  ?= $(OWN_SIGNOFF)/moorhen_bb/parasitics/fast_1p32V_m40C.spef
+OWN_FLAT_TRACK_SPEF_SLOW ?= $(OWN_SIGNOFF)/track/parasitics/slow_1p08V_125C.spef
+OWN_FLAT_TRACK_SPEF_FAST ?= $(OWN_SIGNOFF)/track/parasitics/fast_1p32V_m40C.spef
+OWN_FLAT_REPORT          ?= $(OWN_SIGNOFF)/moorhen_bb/report.json
 
 # Scan ports and the pins held during shift
 OWN_TRACK_CHAINS := --chain 'scan_in[0]=scan_out[0]' --chain 'scan_in[1]=scan_out[1]'
@@ -81,21 +87,23 @@ scan-flush-bad:
 # Flat timing
 # ==========================================================================
 
-# Fails until the routed chip exists, after timing the latest database
+# Reads what sign-off wrote at both levels, so it runs after both sign-off runs
 flat-timing:
 	$(call own_run,flat_timing,$(OWN_PYTHON) tests/flat_timing/flat_timing.py \
-	  --track-netlist $(OWN_TRACK_NETLIST) --track-spef-slow $(OWN_TRACK_SPEF_SLOW) \
-	  --track-spef-fast $(OWN_TRACK_SPEF_FAST) --chip-netlist $(OWN_CHIP_NETLIST) --chip-spef $(OWN_CHIP_SPEF) --chip-spef-slow $(OWN_CHIP_SPEF_SLOW) \
-	  --chip-odb '$(OWN_CHIP_LATEST)' --jobs $(OWN_THREADS) --out $(OWN_BUILD)/flat_timing)
+	  --chip-netlist $(OWN_FLAT_CHIP_NETLIST) --track-netlist $(OWN_FLAT_TRACK_NETLIST) \
+	  --chip-spef-slow $(OWN_FLAT_CHIP_SPEF_SLOW) --chip-spef-fast $(OWN_FLAT_CHIP_SPEF_FAST) \
+	  --track-spef-slow $(OWN_FLAT_TRACK_SPEF_SLOW) --track-spef-fast $(OWN_FLAT_TRACK_SPEF_FAST) \
+	  --signoff-report $(OWN_FLAT_REPORT) --jobs $(OWN_THREADS) --out $(OWN_BUILD)/flat_timing)
 
 # Every single-drive buffer of the track replaced by a delay cell
 flat-timing-bad:
 	@mkdir -p $(OWN_BAD)
-	sed 's/^ sg13g2_buf_1 / sg13g2_dlygate4sd3_1 /' $(OWN_TRACK_NETLIST) > $(OWN_BAD)/track_slow_buffers.v
+	sed 's/^ sg13g2_buf_1 / sg13g2_dlygate4sd3_1 /' $(OWN_FLAT_TRACK_NETLIST) > $(OWN_BAD)/track_slow_buffers.v
 	$(call own_bad,flat_timing,$(OWN_PYTHON) tests/flat_timing/flat_timing.py \
-	  --track-netlist $(OWN_BAD)/track_slow_buffers.v --track-spef-slow $(OWN_TRACK_SPEF_SLOW) \
-	  --track-spef-fast $(OWN_TRACK_SPEF_FAST) --chip-netlist $(OWN_CHIP_NETLIST) --chip-spef $(OWN_CHIP_SPEF) --chip-spef-slow $(OWN_CHIP_SPEF_SLOW) \
-	  --chip-odb '$(OWN_CHIP_LATEST)' --modes func --jobs $(OWN_THREADS) --out $(OWN_BAD)/flat_timing, \
+	  --chip-netlist $(OWN_FLAT_CHIP_NETLIST) --track-netlist $(OWN_BAD)/track_slow_buffers.v \
+	  --chip-spef-slow $(OWN_FLAT_CHIP_SPEF_SLOW) --chip-spef-fast $(OWN_FLAT_CHIP_SPEF_FAST) \
+	  --track-spef-slow $(OWN_FLAT_TRACK_SPEF_SLOW) --track-spef-fast $(OWN_FLAT_TRACK_SPEF_FAST) \
+	  --signoff-report $(OWN_FLAT_REPORT) --modes func --jobs $(OWN_THREADS) --out $(OWN_BAD)/flat_timing, \
 	  ^FAIL: negative slack: .*func slow setup)
 
 # ==========================================================================

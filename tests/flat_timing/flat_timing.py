@@ -5,16 +5,27 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
 import re
 import subprocess
 import sys
 from pathlib import Path
 
+import flat_spef
+
 HERE = Path(__file__).parent
+
+# Sign-off's name of each corner
+CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
+TRACKS = 5
 
 # Cells without a timing view: bond pads, pad-ring corners and fillers
 PHYSICAL_ONLY = re.compile(r"^(bondpad_70x70|sg13g2_Corner|sg13g2_Filler\d+)$")
+
+# A bond pad abuts its pad cell, so the net between them has no wire
+UNROUTED_DRIVER = re.compile(r"^([^/]+|u_pad_ring\.u_pad_\w+/pad)$")
 
 
 class CheckError(Exception):
@@ -40,32 +51,61 @@ def require(path, what):
 
 
 # ==========================================================================
-# Chip inputs: routed and extracted, or estimated from placement
+# Chip sign-off figures
 # ==========================================================================
 
-def chip_inputs(args, out):
-    if args.chip_netlist and args.chip_spef and Path(args.chip_netlist).is_file() and Path(args.chip_spef).is_file():
-        return args.chip_netlist, args.chip_spef, None
-    if not args.chip_odb or not Path(args.chip_odb).is_file():
-        raise CheckError(f"neither the routed chip ({args.chip_netlist}, {args.chip_spef}) "
-                         f"nor a placed chip database ('{args.chip_odb}') was found")
-    netlist = out / "chip_estimate.v"
-    spef = out / "chip_estimate.spef"
-    env = dict(os.environ, FLAT_CHIP_ODB=args.chip_odb, FLAT_CHIP_NETLIST=str(netlist), FLAT_CHIP_SPEF=str(spef))
-    run_tool(["openroad", "-no_init", "-exit", "-threads", "1", str(HERE / "estimate.tcl")], env,
-             out / "chip_estimate.log", args.timeout, "chip estimate")
-    return str(netlist), str(spef), args.chip_odb
+def signoff_slacks(path, modes, corners):
+    try:
+        report = json.loads(Path(path).read_text())
+        figures = report["figures"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise CheckError(f"sign-off report '{path}' unreadable: {error}")
+    if report.get("top") != "moorhen_bb":
+        raise CheckError(f"sign-off report '{path}' is of '{report.get('top')}', not of moorhen_bb")
+    slacks = {}
+    for mode in modes:
+        for corner in corners:
+            for check in ("setup", "hold"):
+                key = f"{check}_slack_{mode}_{CORNERS[corner]}_ns"
+                if not isinstance(figures.get(key), (int, float)):
+                    raise CheckError(f"sign-off report '{path}' has no figure {key}")
+                slacks[mode, corner, check] = float(figures[key])
+    return slacks
 
 
 # ==========================================================================
 # One session: a mode at a corner
 # ==========================================================================
 
-def run_session(args, out, chip_netlist, chip_spef, mode, corner):
+def unannotated(path, name):
+    if not path.is_file():
+        raise CheckError(f"{name}: no parasitics report {path}")
+    sections = {}
+    section = None
+    for line in path.read_text().splitlines():
+        found = re.match(r"^Found (\d+) (partially unannotated|unannotated) drivers\.$", line)
+        if found:
+            section = found.group(2)
+            sections[section] = []
+        elif section and re.match(r"^ \S", line):
+            sections[section].append(line.strip())
+        elif section and not re.match(r"^(  \S|\s*$)", line):
+            raise CheckError(f"{name}: unexpected line in {path}: {line}")
+    if set(sections) != {"unannotated", "partially unannotated"}:
+        raise CheckError(f"{name}: {path} does not list both kinds of unannotated drivers")
+    missing = [driver for driver in sections["unannotated"] if not UNROUTED_DRIVER.match(driver)]
+    missing += sections["partially unannotated"]
+    return missing
+
+
+def run_session(args, out, spef, mode, corner):
     name = f"{mode}_{corner}"
+    annotation = out / f"{name}_parasitics.rpt"
+    if annotation.exists():
+        annotation.unlink()
     env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_REPORT=str(out / f"{name}.rpt"),
-               FLAT_TRACK_NETLIST=args.track_netlist, FLAT_TRACK_SPEF=args.track_spef[corner],
-               FLAT_CHIP_NETLIST=chip_netlist, FLAT_CHIP_SPEF=chip_spef)
+               FLAT_TRACK_NETLIST=args.track_netlist, FLAT_CHIP_NETLIST=args.chip_netlist,
+               FLAT_SPEF=str(spef), FLAT_ANNOTATION=str(annotation))
     text = run_tool(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(HERE / "flat_timing.tcl")],
                     env, out / f"{name}.log", args.timeout, name)
 
@@ -91,22 +131,32 @@ def run_session(args, out, chip_netlist, chip_spef, mode, corner):
     for key in ("setup", "hold", "tracks", "instances"):
         if key not in session:
             raise CheckError(f"{name}: no {key} result in {out / (name + '.log')}")
-    if session["tracks"] != 5:
-        raise CheckError(f"{name}: {session['tracks']} track instances linked, 5 expected")
+    if session["tracks"] != TRACKS:
+        raise CheckError(f"{name}: {session['tracks']} track instances linked, {TRACKS} expected")
+    missing = unannotated(annotation, name)
+    if missing:
+        raise CheckError(f"{name}: {len(missing)} drivers without parasitics ({', '.join(missing[:3])})")
     return session
+
+
+def join_parasitics(chip_spef, track_spef, out):
+    try:
+        return flat_spef.join(chip_spef, track_spef, out)
+    except (OSError, ValueError, IndexError, flat_spef.SpefError) as error:
+        raise CheckError(f"joining {chip_spef} and {track_spef}: {error}")
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--chip-netlist", required=True)
     parser.add_argument("--track-netlist", required=True)
+    parser.add_argument("--chip-spef-slow", required=True)
+    parser.add_argument("--chip-spef-fast", required=True)
     parser.add_argument("--track-spef-slow", required=True)
     parser.add_argument("--track-spef-fast", required=True)
-    parser.add_argument("--chip-netlist", default="")
-    parser.add_argument("--chip-spef", default="")
-    parser.add_argument("--chip-spef-slow", default="", help="chip parasitics at maximum RC for the slow corner")
-    parser.add_argument("--chip-odb", default="", help="placed chip, timed with estimated parasitics")
+    parser.add_argument("--signoff-report", required=True, help="report.json of the chip's sign-off")
     parser.add_argument("--modes", nargs="+", default=["func", "mbist", "shift"])
-    parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
+    parser.add_argument("--corners", nargs="+", choices=sorted(CORNERS), default=["slow", "fast"])
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--out", required=True)
@@ -115,28 +165,34 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     try:
+        require(args.chip_netlist, "chip netlist")
         require(args.track_netlist, "track netlist")
-        args.track_spef = {"slow": require(args.track_spef_slow, "track parasitics (slow)"),
-                           "fast": require(args.track_spef_fast, "track parasitics (fast)")}
-        chip_netlist, chip_spef, placed = chip_inputs(args, out)
+        spefs = {}
+        for corner in args.corners:
+            spefs[corner] = (require(getattr(args, f"chip_spef_{corner}"), f"chip parasitics ({corner})"),
+                             require(getattr(args, f"track_spef_{corner}"), f"track parasitics ({corner})"))
+        signoff = signoff_slacks(require(args.signoff_report, "chip sign-off report"), args.modes, args.corners)
 
         print("inputs:")
-        print(f"  track netlist      {args.track_netlist} (routed)")
+        print(f"  chip netlist       {args.chip_netlist}")
+        print(f"  track netlist      {args.track_netlist}")
         for corner in args.corners:
-            print(f"  track parasitics   {args.track_spef[corner]} ({corner}, extracted)")
-        if placed:
-            print(f"  chip netlist       {chip_netlist} (placed-only, written from {placed})")
-            print(f"  chip parasitics    {chip_spef} (placed-only, ESTIMATE from placement)")
-        else:
-            print(f"  chip netlist       {chip_netlist} (routed)")
-            print(f"  chip parasitics    {chip_spef} (extracted)")
-        chip_spefs = {corner: chip_spef for corner in args.corners}
-        if args.chip_spef_slow and not placed:
-            chip_spefs["slow"] = require(args.chip_spef_slow, "chip parasitics (slow)")
-            print(f"  chip parasitics    {chip_spefs['slow']} (slow, extracted at maximum RC)")
+            print(f"  chip parasitics    {spefs[corner][0]}")
+            print(f"  track parasitics   {spefs[corner][1]}")
+        print(f"  sign-off report    {args.signoff_report}")
+
+        flat = {corner: out / f"flat_{corner}.spef" for corner in args.corners}
+        with concurrent.futures.ProcessPoolExecutor(max_workers=max(1, min(args.jobs, len(args.corners)))) as pool:
+            futures = {corner: pool.submit(join_parasitics, *spefs[corner], flat[corner]) for corner in args.corners}
+            joined = {corner: future.result() for corner, future in futures.items()}
+        for corner, summary in joined.items():
+            if len(summary["instances"]) != TRACKS:
+                raise CheckError(f"{spefs[corner][0]}: {len(summary['instances'])} track instances, {TRACKS} expected")
+            print(f"joined parasitics ({corner}): {summary['chip_nets']} chip nets, "
+                  f"{TRACKS} x {summary['track_nets']} track nets, {summary['joined']} joined at track pins")
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            futures = [pool.submit(run_session, args, out, chip_netlist, chip_spefs[corner], mode, corner)
+            futures = [pool.submit(run_session, args, out, flat[corner], mode, corner)
                        for mode in args.modes for corner in args.corners]
             sessions = [future.result() for future in futures]
     except CheckError as error:
@@ -147,16 +203,30 @@ def main():
     # Report
     # ==========================================================================
 
+    # Sign-off times the chip against the track's Liberty view, written from
+    # the routed track, so a path that crosses a track pin meets fixed arcs and
+    # pin loads there. Here the track's own cells and wires are timed with the
+    # chip's. The chip wire on a track output loads the track's driver, the
+    # clock reaches each track register through both trees, and OCV and
+    # pessimism removal act on the whole path. Paths inside the chip alone
+    # come out the same in both.
     print(f"linked: {sessions[0]['instances']} instances over both levels, {sessions[0]['tracks']} track instances")
-    print(f"\n{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}  (ns)")
+    print("\nflat timing against the chip's sign-off (ns), difference = flat - sign-off:")
+    print(f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} {'hold TNS':>10}"
+          f" {'sign-off':>10} {'sign-off':>10} {'setup':>8} {'hold':>8}")
+    print(f"{'':<6} {'':<6} {'':>10} {'':>10} {'':>10} {'':>10} {'setup WNS':>10} {'hold WNS':>10}"
+          f" {'diff':>8} {'diff':>8}")
     failures = []
     for session in sessions:
+        mode, corner = session["mode"], session["corner"]
         setup, hold = session["setup"], session["hold"]
-        print(f"{session['mode']:<6} {session['corner']:<6} {setup[0]:10.3f} {setup[1]:10.3f} "
-              f"{hold[0]:10.3f} {hold[1]:10.3f}")
+        reference = signoff[mode, corner, "setup"], signoff[mode, corner, "hold"]
+        print(f"{mode:<6} {corner:<6} {setup[0]:10.3f} {setup[1]:10.3f} {hold[0]:10.3f} {hold[1]:10.3f}"
+              f" {reference[0]:10.3f} {reference[1]:10.3f}"
+              f" {round(setup[0] - reference[0], 3) or 0.0:+8.3f} {round(hold[0] - reference[1], 3) or 0.0:+8.3f}")
         for check, (wns, _) in (("setup", setup), ("hold", hold)):
             if wns < 0.0:
-                failures.append(f"{session['mode']} {session['corner']} {check} {wns:.3f} ns")
+                failures.append(f"{mode} {corner} {check} {wns:.3f} ns")
     print(f"\nworst paths (reports in {out}):")
     for session in sessions:
         for check in ("setup", "hold"):
@@ -166,12 +236,7 @@ def main():
                 print(f"  {session['mode']:<6} {session['corner']:<5} {check:<6} {slack:8.3f}  {start} -> {end}")
 
     if failures:
-        print(f"FAIL: negative slack: {', '.join(failures)}"
-              + (" (chip parasitics are placement estimates)" if placed else ""))
-        return 1
-    if placed:
-        print(f"FAIL: the routed chip ({args.chip_netlist}, {args.chip_spef}) was not found; "
-              "the figures above rest on placement estimates")
+        print(f"FAIL: negative slack: {', '.join(failures)}")
         return 1
     print("PASS")
     return 0

@@ -12,7 +12,6 @@ set report $::env(FLAT_REPORT)
 set io_libs {
   slow sg13g2_io_slow_1p08V_3p0V_125C
   fast sg13g2_io_fast_1p32V_3p6V_m40C
-  typ  sg13g2_io_typ_1p2V_3p3V_25C
 }
 
 # ==========================================================================
@@ -30,10 +29,10 @@ read_verilog $::env(FLAT_TRACK_NETLIST)
 read_verilog $::env(FLAT_CHIP_NETLIST)
 link_design moorhen_bb
 
-foreach instance [get_cells u_track*] {
-  read_spef -path [get_full_name $instance] $::env(FLAT_TRACK_SPEF)
-}
-read_spef $::env(FLAT_CHIP_SPEF)
+# Both levels in one file, joined at the track pins. Read per instance, the
+# track's pin nets would be left out of the chip nets that they belong to.
+read_spef $::env(FLAT_SPEF)
+report_parasitic_annotation -report_unannotated > $::env(FLAT_ANNOTATION)
 
 # Constraints of the mode, with the clock trees built
 set ::clock_tree_built 1
@@ -51,8 +50,8 @@ foreach {check path_delay} {setup max hold min} {
 
 report_checks -path_delay max -group_path_count 5 -format end > $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
-report_checks -path_delay max -fields {slew cap fanout} >> $report
-report_checks -path_delay min -fields {slew cap fanout} >> $report
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout input_pins} >> $report
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout input_pins} >> $report
 foreach {check path_delay} {setup max hold min} {
   foreach path [find_timing_paths -path_delay $path_delay -group_path_count 1] {
     puts [format "worst %s %.4f %s %s" $check [get_property $path slack] \
