@@ -11,6 +11,7 @@ include flow/moorhen_bb.mk
 include protocol/protocol.mk
 include tests/tests.mk
 include tests/own.mk
+include flow/handoff.mk
 
 # ==========================================================================
 # Simulation
