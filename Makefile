@@ -12,6 +12,7 @@ include protocol/protocol.mk
 include tests/tests.mk
 include tests/own.mk
 include flow/handoff.mk
+include flow/pad_list.mk
 
 # ==========================================================================
 # Simulation

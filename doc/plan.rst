@@ -223,6 +223,20 @@ west   16        IOVSS         sg13g2_IOPadIOVss
 This gives 29 input pads, 19 output pads and 16 supply pads. ``sclk[1]``
 serves radios 4 and 5 and ``sclk[0]`` radios 1 to 3.
 
+The chip is packaged in the stocked LQFP-80. Its pins are numbered
+counter-clockwise from pin 1 at the top of the left side, and each die
+edge is bonded in ring order to the package side that it faces (west to
+pins 1 to 20, south to 21 to 40, east to 41 to 60 and north to 61 to
+80), so that no bond wires cross. Sixteen pads on an edge and twenty
+pins on a side leave four pins of every side unbonded. A die edge is far
+shorter than a package side, so the wires fan out from the pads, and
+those to the outermost pins would be the longest and steepest. The two
+pins at each end of every side are therefore left unbonded (pins 1, 2,
+19, 20, 21, 22, 39, 40, 41, 42, 59, 60, 61, 62, 79 and 80), and the
+sixteen pads of an edge go in order to the middle sixteen pins. The
+package pin list (doc/pads.rst) is generated from pads.csv and the
+routed chip by flow/moorhen_bb/pad_list.py (make pad-list).
+
 4 Floorplan
 ===========
 
