@@ -13,6 +13,7 @@ include tests/tests.mk
 include tests/own.mk
 include flow/handoff.mk
 include flow/pad_list.mk
+include tests/memory_paths/memory_paths.mk
 
 # ==========================================================================
 # Simulation
