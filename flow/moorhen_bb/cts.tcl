@@ -77,10 +77,17 @@ set root [$block findNet "[lindex $tree_nets 0]_regs"]
 if {$root eq "NULL"} {
   set root [$block findNet [lindex $tree_nets 0]]
 }
+# Only the top four levels serve. From the nearest branch at any depth the
+# macros were clocked after the registers that drive their inputs (1.07 ns
+# against 1.06 ns at the fast corner), and 124 of their inputs missed hold
+# before repair, which put about 50 delay cells on each macro's address and
+# data. From the top four levels none missed, and the read data gained
+# 0.4 ns.
+set branch_depth 4
 set branches {}
-set frontier [list $root]
+set frontier [list [list $root 0]]
 while {[llength $frontier]} {
-  set net [lindex $frontier 0]
+  lassign [lindex $frontier 0] net depth
   set frontier [lrange $frontier 1 end]
   set fanout 0
   set inner 1
@@ -91,13 +98,14 @@ while {[llength $frontier]} {
     incr fanout
     set load [$iterm getInst]
     if {[string match clkbuf* [$load getName]]} {
-      lappend frontier [[$load findITerm X] getNet]
+      lappend frontier [list [[$load findITerm X] getNet] [expr {$depth + 1}]]
     } else {
       set inner 0
     }
   }
   set driver [$net getFirstOutput]
-  if {$inner && $fanout <= 6 && $driver ne "NULL" && [string match clkbuf* [[$driver getInst] getName]]} {
+  if {$inner && $fanout <= 6 && $depth <= $branch_depth && $driver ne "NULL" &&
+      [string match clkbuf* [[$driver getInst] getName]]} {
     lappend branches [$driver getInst]
   }
 }

@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 }
 set capture_count [llength $plain]
 foreach inst [$block getInsts] {
-  if {[string match *stage1_q* [$inst getName]]} {
+  if {[string match *stage1_q* [$inst getName]] && [[$inst getMaster] isSequential]} {
     lappend plain $inst
   }
 }
