@@ -165,7 +165,7 @@ $(CHIP_BUILD)/eco.odb: $(CHIP_BUILD)/eco.stamp
 	ECO_IN=eco1 ECO_OUT=eco ROUTE_THREADS=$(CHIP_ROUTE_THREADS) $(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/eco.tcl,eco2)
 	@cat $(CHIP_BUILD)/eco_before.rpt
 
-chip-final: $(CHIP_BUILD)/final.gds $(CHIP_BUILD)/chip_congestion.png
+chip-final: $(CHIP_BUILD)/final.gds $(CHIP_BUILD)/chip_congestion.png $(CHIP_BUILD)/chip_gds.png
 
 $(CHIP_BUILD)/final.stamp: $(CHIP_BUILD)/eco.odb chip-force
 	$(call chip_stamp,$(CHIP_BUILD)/eco.odb $(CHIP_COMMON) $(CHIP_TRACK) $(CHIP_SDC) \
@@ -200,6 +200,13 @@ $(CHIP_BUILD)/final.gds: $(CHIP_BUILD)/gds.stamp
 	  -rd input=$(CHIP_BUILD)/final_cells.gds -rd output=$(CHIP_BUILD)/final_sealed.gds,sealring)
 	$(call chip_run,$(PYTHON_EXE) $(CHIP_FLOW)/fill.py $(CHIP_BUILD)/final_sealed.gds $(CHIP_BUILD)/final.gds,fill)
 	$(call chip_run,$(PYTHON_EXE) $(CHIP_FLOW)/picture.py $(CHIP_BUILD)/final.def $(CHIP_BUILD)/chip_routed.png,picture_routed)
+
+# Small picture of the merged GDS, with the tracks' cells
+$(CHIP_BUILD)/gds_picture.stamp: $(CHIP_BUILD)/final.gds chip-force
+	$(call chip_stamp,$(CHIP_BUILD)/final.gds $(CHIP_FLOW)/gds_picture.py,)
+
+$(CHIP_BUILD)/chip_gds.png: $(CHIP_BUILD)/gds_picture.stamp
+	$(call chip_run,$(PYTHON_EXE) $(CHIP_FLOW)/gds_picture.py $(CHIP_BUILD)/final.gds $@ 1200,gds_picture)
 
 chip-clean:
 	rm -rf $(CHIP_BUILD)
