@@ -225,3 +225,57 @@ way. The faults found and their fixes are these.
      - ``host_link`` holds the whole packet and acts only after the CRC
        has passed. See doc/interface.rst, section 7.2.
      - Bench run ``+test=hostlink`` (rejected packets change nothing).
+
+3 Closure review
+================
+
+The first full pass and the closure runs that followed it were read for
+faults of the floorplan, the flow and the checks. The faults found and
+their fixes are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R3-1
+     - The core was sized from the placed areas, and the clock trees,
+       hold repair and the ECO then added about three points. The routed
+       chip of run R13 read 56.2% on a 1,580 um core, outside the 53%
+       target.
+     - serious
+     - The core is fixed from the routed areas at RTL freeze (1,402,245
+       um2, run R13) at 1,626.6 um a side, on a 2,352 um die, and the
+       scripts place every object from it by query. See doc/plan.rst,
+       section 4.3.
+     - tests/utilization on the routed databases (window 52% to 54%),
+       53.1% in run R15; sign-off goal ``die_area_um2``.
+   * - R3-2
+     - The chip's SRAM clock pins were hung on the nearest inner branch
+       of the tree, which lay at its sixth level and reached the macros
+       after the registers that drive their inputs (1.07 ns against 1.06
+       ns at the fast corner). 124 functional inputs of the three center
+       SRAMs missed hold before repair, and about 50 delay cells went
+       onto each macro's address and data nets.
+     - minor
+     - The SRAM clock pins take the nearest inner branch of the top four
+       levels, which reaches them earlier. No input then misses hold
+       before repair, and the read data gains 0.4 ns
+       (flow/moorhen_bb/cts.tcl).
+     - tests/memory_paths on the signed-off run (delay cells and slack
+       at every SRAM pin).
+   * - R3-3
+     - The flat timing check read the track's parasitics once per
+       instance with ``read_spef -path``. OpenSTA then kept only the
+       chip-level part of every net that crosses a track pin, so 513
+       drivers were partly unannotated and such wires timed at 0 ns. It
+       also read the track's nominal parasitics at both corners.
+     - serious
+     - The check joins the chip's and the five tracks' parasitics of
+       each corner, as sign-off extracts them, into one file, and fails
+       on any driver without parasitics. See tests/flat_timing.
+     - ``make flat-timing`` and ``make flat-timing-bad``.
