@@ -14,6 +14,7 @@ include tests/own.mk
 include flow/handoff.mk
 include flow/pad_list.mk
 include tests/memory_paths/memory_paths.mk
+include tests/budgets/budgets.mk
 
 # ==========================================================================
 # Simulation
