@@ -192,6 +192,7 @@ while {[check_antennas -report_file $build/${eco_out}_antenna.rpt] && $round < 3
   set before [chip_snapshot]
   global_route -start_incremental
   repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
+  chip_pull_into_rows
   detailed_placement
   chip_release_touched_nets $before
   global_route -end_incremental
