@@ -27,7 +27,7 @@ TRACK_SCAN_REPORT ?= $(TRACK_VIEWS)/scan_chains.rpt
 # stands in and the floorplan report says so.
 TRACK_AREA_REPORT ?= $(TRACK_VIEWS)/place_summary.rpt
 TRACK_CELL_AREA   ?= $(or $(shell awk '/^standard-cell area/ {print $$NF}' $(TRACK_AREA_REPORT) 2>/dev/null),106300)
-TRACK_AREA_SOURCE := $(if $(wildcard $(TRACK_AREA_REPORT)),$(TRACK_AREA_REPORT),estimate)
+TRACK_AREA_SOURCE  = $(if $(wildcard $(TRACK_AREA_REPORT)),$(TRACK_AREA_REPORT),estimate)
 
 # Chip RTL, from the design description
 CHIP_DESIGN ?= design.json
