@@ -57,3 +57,33 @@ proc chip_release_touched_nets {before} {
   puts "chip: $released nets to route"
   return $released
 }
+
+# New cells inside a unit region join its group
+# A diode that repair_antennas puts beside a pad's clock gate lies in the
+# clk_rst region, which the gate itself is not a member of, and the
+# legalizer can't take a stranger out of a region that fills the space
+# between two tracks (DPL-0036 in run R17).
+proc chip_group_new_cells {before} {
+  set block [ord::get_db_block]
+  lassign $before cells nets
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          [$block findGroup [$region getName]] addInst $inst
+          incr joined
+          break
+        }
+      }
+      if {[$inst getGroup] ne "NULL"} {
+        break
+      }
+    }
+  }
+  puts "chip: $joined new cells joined a unit region"
+}
