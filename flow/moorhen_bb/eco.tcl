@@ -176,7 +176,7 @@ if {[check_antennas -report_file $build/${eco_out}_antenna.rpt]} {
   set before [chip_snapshot]
   global_route -start_incremental
   eco_buffer_antenna_pins $build/${eco_out}_antenna.rpt
-  chip_group_new_cells $before
+  chip_group_region_cells
   chip_pull_into_rows
   detailed_placement
   chip_release_touched_nets $before
@@ -193,7 +193,7 @@ while {[check_antennas -report_file $build/${eco_out}_antenna.rpt] && $round < 3
   set before [chip_snapshot]
   global_route -start_incremental
   repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
-  chip_group_new_cells $before
+  chip_group_region_cells
   chip_pull_into_rows
   detailed_placement
   chip_release_touched_nets $before

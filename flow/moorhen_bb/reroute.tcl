@@ -58,17 +58,17 @@ proc chip_release_touched_nets {before} {
   return $released
 }
 
-# New cells inside a unit region join its group
-# A diode that repair_antennas puts beside a pad's clock gate lies in the
-# clk_rst region, which the gate itself is not a member of, and the
-# legalizer can't take a stranger out of a region that fills the space
+# Cells inside a unit region join its group
+# A diode that repair_antennas puts beside the sclk[0] gate lies in the
+# clk_rst region, and so does the gate, which sits on the row nearest its
+# pad and joined no group. Once the repair had left the gate movable, the
+# legalizer could take neither out of a region that fills the space
 # between two tracks (DPL-0036 in run R17).
-proc chip_group_new_cells {before} {
+proc chip_group_region_cells {} {
   set block [ord::get_db_block]
-  lassign $before cells nets
   set joined 0
   foreach inst [$block getInsts] {
-    if {[dict exists $cells [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    if {[$inst getGroup] ne "NULL" || ![string match CORE* [[$inst getMaster] getType]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -85,5 +85,5 @@ proc chip_group_new_cells {before} {
       }
     }
   }
-  puts "chip: $joined new cells joined a unit region"
+  puts "chip: $joined cells joined the unit region that they lie in"
 }

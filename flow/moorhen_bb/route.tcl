@@ -28,15 +28,15 @@ detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas left by the detailed route's own wires
 # Each round frees room for the diodes, repairs, and routes again the nets
-# whose pins the diodes or the legalizer changed, then refills. New diodes
-# join the unit region that they lie in, and are pulled onto the rows.
+# whose pins the diodes or the legalizer changed, then refills. Cells in a
+# unit region join it, and new ones are pulled onto the rows.
 set round 0
 while {[check_antennas -report_file $build/route_antenna.rpt] && $round < 3} {
   remove_fillers
   set before [chip_snapshot]
   global_route -start_incremental
   repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
-  chip_group_new_cells $before
+  chip_group_region_cells
   chip_pull_into_rows
   detailed_placement
   chip_release_touched_nets $before
