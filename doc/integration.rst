@@ -17,8 +17,8 @@ build reads them. ``make handoff`` writes every view into
 databases and sign-off results that ``make signoff`` leaves in
 ``build/moorhen_bb``, ``build/track`` and ``build/signoff``. It rebuilds
 nothing, and the variables ``HANDOFF_CHIP``, ``HANDOFF_TRACK``,
-``HANDOFF_SIGNOFF`` and ``HANDOFF_OUT`` point it at another build. The pad
-list with its pin order stays in ``flow/moorhen_bb/pads.csv`` (Section 2).
+``HANDOFF_SIGNOFF`` and ``HANDOFF_OUT`` point it at another build. The
+package pin list with its bond order is doc/pads.rst (Section 2).
 
 1.1 Views
 ---------
@@ -164,7 +164,9 @@ the pad ring script reads and the floorplan check holds the layout to.
 The north and south edges run west to east and the east and west edges
 run south to north. Every edge has one VDD/VSS core pair and one
 IOVDD/IOVSS pair. The signal pads are sg13g2_IOPadIn for inputs and
-sg13g2_IOPadOut16mA for outputs, each with a 70 um bond pad.
+sg13g2_IOPadOut16mA for outputs, each with a 70 um bond pad. The package
+pin list of the LQFP-80, with the bond order and the bond pad centres of
+the routed chip, is generated into doc/pads.rst by ``make pad-list``.
 
 3 Track partition
 =================

@@ -1,0 +1,110 @@
+.. ======================================================================
+.. r15_chip_outline.rst: chip at the 53% outline, runs R15 to R18
+.. ======================================================================
+
+==============================================
+R15 to R18 Chip at its 53% outline
+==============================================
+
+1 Outline (R15)
+===============
+
+Run R13 read 56.2% on its routed databases, since the core had been sized
+from placed areas. The core is now fixed at 53% of the areas routed at
+RTL freeze (1,402,245 um2 in R13), 1,625.28 x 1,625.40 um on a 2,352 um
+die (doc/plan.rst, section 4.3). Run R15 took the chip from its
+floorplan to GDS on the track of runs R9 and R12 and was signed off in
+full without ``--record``.
+
+The placed and global-route pictures (r15_chip_placed.png,
+r15_chip_congestion.png) show the chip logic in the cross between the
+tracks and the SRAM band, 137 um between the north tracks against 92 um
+before. Global routing ended with no overflow. The map counts 16.3% of
+the judged gcells at the router's capacity (23.0% on R13's database), all
+in the central column, and none over it.
+
+===========================  =============  =============
+Figure                       R13            R15
+===========================  =============  =============
+core side                    1,580.2 um     1,625.3 um
+die area                     5,317,636 um2  5,531,904 um2
+utilization, both levels     56.2%          53.1%
+setup at global route        -0.583 ns      -0.178 ns
+setup, sign-off              +0.115 ns      +0.156 ns
+hold, sign-off               +0.018 ns      +0.029 ns
+chip standard cells          17,018         16,952
+wire length                  1,425,173 um   1,398,127 um
+IR drop                      0.50%          0.42%
+DRC, LVS                     0, pass        0, pass
+===========================  =============  =============
+
+Sign-off of R15 passed every check but two. ``record`` failed on the
+figures that the outline moves (``core_area_um2``, ``die_area_um2``) and
+on ``excepted_endpoints`` (324 against 320), and ``mutants`` stayed open
+at 25 of 30. The worst setup path runs from ``cfg_track_reset[2]`` to
+``buf_req[2]``. Every own check passed on R15, the flat timing within
+0.011 ns of sign-off in the functional modes.
+
+2 Findings on R15
+=================
+
+Two findings came from the memory-path and budget scripts on the
+reference build of run R14 and held on R15.
+
+* The chip's SRAM clock pins hung on the nearest inner branch of the tree,
+  at its sixth level, and reached the macros after their input
+  registers (1.07 ns against 1.06 ns at the fast corner). 124 SRAM inputs
+  missed hold before repair, and the repair put 314 hold buffers into
+  the chip after the tree, about 50 on each macro's address and data
+  nets. From the nearest inner branch of the top four levels none missed,
+  and the read data gained 0.4 ns (design review R3-2).
+* The shift constraints let the tester change its inputs at the clock
+  edge, so shift-mode hold repair put 3 to 5 delay cells (128 hold
+  buffers and 9 delay cells on the scan_en and rst_n trunks in all) on
+  the chip's inputs. Every radio input is also a chain or capture input,
+  and its pad and route took 6.16 ns at the slow corner, so the chip's
+  part of the radio input path was 14.18 of its 14.85 ns. The tester
+  now changes its inputs 5 to 10 ns after the edge (constraints and test
+  notes).
+
+3 SRAM clock branch (R16)
+=========================
+
+Run R16 rebuilt both levels from a clean clone with the new SRAM clock
+branch and was signed off in full with ``--record``: the track SIGNOFF
+PASS with figures equal to R12's, the chip SIGNOFF OPEN on mutants alone
+(25 of 30). The tree's hold repair put 138 buffers in place of 314.
+
+===========================  =============  =============
+Figure                       R15            R16
+===========================  =============  =============
+setup, sign-off              +0.156 ns      +0.103 ns
+hold, sign-off               +0.029 ns      +0.030 ns
+chip standard cells          16,952         16,790
+chip standard-cell area      293,260 um2    290,219 um2
+IR drop                      0.42%          0.42%
+DRC, LVS                     0, pass        0, pass
+===========================  =============  =============
+
+4 Tester window (R17)
+=====================
+
+Run R17 added the tester's input window to a clean clone. The shift-mode
+repair then needed no delay chain and 5 hold buffers in place of 119 and
+9. Its detailed route stopped twice in the antenna rounds.
+
+::
+
+    [INFO DPL-0034] Detailed placement failed on the following 2 instances:
+    [INFO DPL-0035]  u_clk_rst.u_sclk0_gate.u_cell
+    [INFO DPL-0035]  ANTENNA_100
+    [ERROR DPL-0036] Detailed placement failed.
+
+The ``sclk[0]`` gate is fixed on the row nearest its pad, which lies in
+the clk_rst region between tracks 5 and 3 on the east edge, but joined no
+group. A diode beside it, and then the gate itself once the repair had
+left it movable, could not be legalized out of a region that fills the
+space between the two tracks. The case was reproduced on R17's global
+route database with a diode beside the gate, and cleared once every cell
+that lies in a region joins the region's group before the antenna
+rounds legalize (flow/moorhen_bb/reroute.tcl).
