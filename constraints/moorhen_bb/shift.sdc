@@ -13,17 +13,11 @@ source constraints/moorhen_bb/common.sdc
 set_case_analysis 1 [get_ports test_mode]
 
 # Tester budgets: a quarter of the period each way, at the pins
-# The tester changes its inputs 5 to 10 ns after the rising edge of clk.
-# With changes allowed at the edge itself, shift-mode hold repair put 3 to 5
-# delay cells on every radio input (run R15), about 5 ns of the radio
-# port's functional budget, since those pins are also chain and capture
-# inputs.
 set tester_budget  [expr {0.25 * $clk_period}]
-set tester_hold    [expr {0.125 * $clk_period}]
 set tester_inputs  [get_ports {rst_n scan_en hclk_rx rf*_rxd[*] host_rxd[*]}]
 set tester_outputs [get_ports {rf*_txd rf*_ctl host_txd[*] host_irq host_sync}]
 
 set_input_delay  -clock clk -max $tester_budget $tester_inputs
-set_input_delay  -clock clk -min $tester_hold   $tester_inputs
+set_input_delay  -clock clk -min 0.0            $tester_inputs
 set_output_delay -clock clk -max $tester_budget $tester_outputs
 set_output_delay -clock clk -min 0.0            $tester_outputs

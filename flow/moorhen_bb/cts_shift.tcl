@@ -21,8 +21,8 @@ chip_keep_nets
 # Hold and removal in shift mode
 # ==========================================================================
 
-# With no hold allowance at the pins, as the shift constraints had until
-# run R15, clk reached the flops 1.7 to 2.3 ns later (run R8: hold -1.714 ns at
+# The tester drives the inputs with no hold allowance at the pins, while clk
+# reaches the flops 1.7 to 2.3 ns later (run R8: hold -1.714 ns at
 # rf2_rxd[3], removal -2.304 ns at rst_n). scan_en stays free, so that shift
 # and capture paths are both repaired. The session holds only the shift
 # constraints: in the functional modes scan_en is constant and rst_n is an
