@@ -78,7 +78,9 @@
       "+test=mbist",
       "+test=resets",
       "+test=hostlink",
-      "+test=radioerr"
+      "+test=radioerr",
+      "+test=overload",
+      "+test=restart"
     ]
   },
   "spec": "doc/interface.rst",

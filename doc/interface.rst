@@ -207,6 +207,32 @@ The receive path latency, from the capture of the last nibble of a frame
 to its last bit at ``frame_rx``, is 169 cycles at ``TAPS`` = 16, 139 at
 12 and 229 at 24.
 
+4.6 Overload
+------------
+
+The radio's ADC clips at full scale. A strong input therefore reaches
+the chip with I and Q held at -32 or +31. The receive path must cope
+with the conditions in the following table, alone or together.
+
+=============================  ==============================================
+Condition                      Range
+=============================  ==============================================
+wanted frame level             up to twice full scale, clipped by the ADC
+carrier offset of the frame    up to +/-250 kHz, the GFSK deviation
+interfering carrier            up to twice full scale, 1 MHz or 2 MHz above
+                               or below the wanted channel, during the frame
+=============================  ==============================================
+
+For every such frame the verdict is the one that ``model/demod.py`` and
+the rules of 6.3 give for the same samples. The track either receives
+the frame, with a good verdict and exactly the data words that were sent,
+or reports it with a bad CRC or no-frame verdict. A good verdict with
+other data is a failure. The CRC is the only guard against it, and a
+corrupted frame passes the CRC with a chance of about 1 in 65,536. The
+discriminator's saturation at +511 and -512 is not reached under these
+conditions. In the bench run ``overload`` its output stays within -233
+and +261.
+
 5 Air frames
 ============
 
@@ -312,9 +338,12 @@ slot at least 12,644, so the defaults (``DL_LEN`` 40,000, ``SLOT_LEN``
 ------------------------
 
 ``frame_rx`` hunts for one sync word in a window and stops hunting once it
-has found one, so a window holds at most one frame. It writes zeros to
-words ``PD_WORDS`` to 7 of the slot's area just after the sync word, then
-each data word as it completes. A bad frame can leave part of its data,
+has found one, so a window holds at most one frame. The correlator runs
+on every bit from the receive control word on. A sync word is therefore
+found when its last bit reaches ``frame_rx`` inside the window, even if
+the frame started before ``UL_OPEN``. ``frame_rx`` writes zeros to
+words ``PD_WORDS`` to 7 of the slot's area just after the sync word,
+then each data word as it completes. A bad frame can leave part of its data,
 and the verdict decides whether it is used. The verdict appears at the
 track's ``sch_`` outputs two cycles after ``UL_CLOSE`` reaches the
 track's port. A ``UL_CLOSE`` without a ``UL_OPEN`` gives a no-frame
@@ -663,6 +692,10 @@ track reset        one track's functional logic; ``rf_txd`` and
                    ``rf_ctl`` low, no verdicts, no buffer access;
                    ``phase``, collars and other tracks run on
 =================  ====================================================
+
+``rst_n`` is asserted asynchronously. A low pulse of one ``clk`` period
+resets the chip as fully as a long one, MBIST included, and READY
+follows as after any chip reset.
 
 A track's reset ends three cycles after ``cfg_reset`` falls at its
 port. A ``buf_req`` in the first two of those cycles gets no

@@ -238,6 +238,10 @@ package air_pkg;
   logic [31:0] rx_window      [CHANNELS];
   int          rx_bit_count   [CHANNELS];
 
+  // Discriminator extremes before its saturation, over all channels
+  int          rx_freq_low;
+  int          rx_freq_high;
+
   function automatic int rx_saturate(int value, int width);
     int high;
     int low;
@@ -349,8 +353,11 @@ package air_pkg;
 
     // Filter and discriminator
     filt_i = rx_filter(channel, sample_i, sample_q, filt_q);
-    freq = rx_saturate((filt_q * (rx_last_i[channel] - rx_last_q[channel])
-                        - filt_i * (rx_last_i[channel] + rx_last_q[channel])) >>> 3, 10);
+    freq = (filt_q * (rx_last_i[channel] - rx_last_q[channel])
+            - filt_i * (rx_last_i[channel] + rx_last_q[channel])) >>> 3;
+    rx_freq_low = (freq < rx_freq_low) ? freq : rx_freq_low;
+    rx_freq_high = (freq > rx_freq_high) ? freq : rx_freq_high;
+    freq = rx_saturate(freq, 10);
     rx_last_i[channel] = filt_i;
     rx_last_q[channel] = filt_q;
 

@@ -60,6 +60,35 @@ module device_model #(
     endcase
   endfunction
 
+  // An overloaded frame drives the radio's ADC into clipping: the wanted
+  // frame beyond full scale at the largest carrier offset, or a strong
+  // carrier 1 or 2 MHz away. Each row is wanted peak, carrier offset (kHz),
+  // interferer peak and interferer offset (MHz).
+  localparam int OVERLOAD_CASES = 20;
+  localparam int OVERLOAD [OVERLOAD_CASES][4] = '{
+    '{31,  250,  0,  0}, '{31, -250,  0,  0}, '{48,  250,  0,  0}, '{48, -250,  0,  0},
+    '{64,  250,  0,  0}, '{64, -250,  0,  0}, '{40,  250, 31,  2}, '{40, -250, 31, -2},
+    '{31,    0, 31,  1}, '{31,    0, 31, -1}, '{31,    0, 31,  2}, '{31,    0, 31, -2},
+    '{16,    0, 48,  1}, '{16,    0, 48, -1}, '{16,    0, 48,  2}, '{16,    0, 48, -2},
+    '{24,  250, 31,  2}, '{24, -250, 31, -2}, '{64,  125, 64,  2}, '{64, -125, 64, -2}
+  };
+
+  function automatic void overload(int slot, logic [31:0] noise);
+    int row;
+    row = (TRACK * SLOTS + slot) % OVERLOAD_CASES;
+    air_amplitude[TRACK] = OVERLOAD[row][0];
+    air_offset_hz[TRACK] = 1000.0 * real'(OVERLOAD[row][1]);
+    air_tone[TRACK] = OVERLOAD[row][2];
+    air_tone_hz[TRACK] = 1.0e6 * real'(OVERLOAD[row][3]);
+    air_tone_phase[TRACK] = TWO_PI * real'(noise[31:26]) / 64.0;
+  endfunction
+
+  // An early frame starts so that its sync word reaches frame_rx 54 to 90
+  // cycles after UL_OPEN, while pd_mover reads the slot before for its copy.
+  // Ahead of that lie 40 bits of 117.5 cycles and the 139-cycle receive
+  // latency at TAPS 12.
+  localparam longint EARLY_LEAD = 4839;
+
   function automatic void send(int slot, int kind);
     logic [31:0] words [8];
     logic [31:0] noise;
@@ -78,14 +107,17 @@ module device_model #(
       air_amplitude[TRACK] = 12 + int'(noise[28:24]) % 20;
       air_offset_hz[TRACK] = 0.0;
       air_noise[TRACK] = 0.0;
+      air_tone[TRACK] = 0;
       air_start_tick[TRACK] = 2 * int'(sclk_count) + 2 + int'(noise[18:16]) % 6;
       air_active[TRACK] = 1;
       if (kind == SEND_MARGINAL) begin
         impair(noise);
+      end else if (kind == SEND_OVERLOAD) begin
+        overload(slot, noise);
       end
     end
     device_sent(TRACK, slot, kind, words);
-    if (kind == SEND_MARGINAL) begin
+    if (kind == SEND_MARGINAL || kind == SEND_OVERLOAD) begin
       follow_window(TRACK, slot);
     end
   endfunction
@@ -110,6 +142,9 @@ module device_model #(
       start = sub_start;
       for (int s = 0; s < SLOTS; s++) begin
         due = start + dl_len + s * slot_len + 128 + longint'(mix(TRACK, s, cycle_uid + k) % 64);
+        if (planned_send(k, TRACK, s) == SEND_EARLY) begin
+          due = start + dl_len + s * slot_len - EARLY_LEAD + 48 + 6 * s;
+        end
         if (due > now) begin
           #(real'(due - now) * clk_period);
         end

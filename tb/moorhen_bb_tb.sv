@@ -958,6 +958,11 @@ module moorhen_bb_tb;
   localparam int WL_SLOT    = 12801;
   localparam int WL_SUB     = 141700;
 
+  // Slots long enough for a frame to start before its window opens
+  localparam int RS_DL_LEN  = 40000;
+  localparam int RS_SLOT    = 16000;
+  localparam int RS_SUB     = 168300;
+
   task automatic test_workload();
     plan_send(1, 0, 1, 2, SEND_BAD);
     plan_send(1, 0, 3, 6, SEND_LOST);
@@ -1513,6 +1518,187 @@ module moorhen_bb_tb;
   endtask
 
   // ========================================================================
+  // Test: restarts
+  // ========================================================================
+
+  // rst_n low for one clk period, across the clk edge after one of the
+  // given sclk phase; the first packet goes out as soon as READY is seen
+  task automatic short_reset(int phase);
+    bit seen;
+    @(posedge clk);
+    while (phase_after($realtime) != phase) begin
+      @(posedge clk);
+    end
+    #(period_ns / 4.0);
+    in_chip_reset = 1;
+    rst_n = 1'b0;
+    chip_reset();
+    forget_image(IMAGE_IN);
+    forget_image(IMAGE_STATUS);
+    forget_image(IMAGE_OUT);
+    #(period_ns);
+    rst_n = 1'b1;
+    #(3 * period_ns);
+    in_chip_reset = 0;
+    u_host.drop_answers();
+    reset_registers();
+    latch_timing();
+    u_host.wait_ready(20000, seen);
+    check(seen, $sformatf("no READY after a one-cycle reset at phase %0d", phase));
+    reg_expect(REG_ID, 32'hFFFFFFFF, CHIP_ID, "first access after a one-cycle reset");
+  endtask
+
+  // A table write whose nibbles hold no start code after its own
+  task automatic cut_packet(int phase);
+    words_t wdata;
+    words_t rdata;
+    int     status;
+    foreach (wdata[w]) begin
+      wdata[w] = 32'h11111111;
+    end
+    fork
+      begin
+        link_acquire();
+        host_call(4, CMD_WRITE_TABLE, 'h48, 8, wdata, 0, 0, -1, 0.0, status, rdata);
+        link_release();
+      end
+      begin
+        wait_cycles(120 + 40 * phase);
+        short_reset(phase);
+      end
+    join
+  endtask
+
+  task automatic all_tracks_reset();
+    reg_write(REG_TRACK_RESET, 32'h1F);
+    for (int t = 0; t < TRACKS; t++) begin
+      track_reset_applied(t);
+    end
+  endtask
+
+  task automatic test_restart();
+    words_t rdata;
+    int     status;
+    int     ready_before;
+    bit     seen;
+    int     sent_start;
+    int     acked_start;
+    int     sent;
+    int     acked;
+
+    // MBIST as the first command after power-on, with a fault planted in
+    // track 5's slot buffer
+    all_tracks_reset();
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    mbist_run(8'h10, 0);
+
+    // A reset in mid-run leaves the collars mid-pass; the next run starts over
+    expect_access(CMD_WRITE_REG, REG_CONTROL, 1, '{CONTROL_MBIST_START, 0, 0, 0, 0, 0, 0, 0}, 0);
+    wait_cycles(4000);
+    short_reset(3);
+    reset_state_check("after a reset in mid-MBIST");
+    all_tracks_reset();
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    mbist_run(8'h10, 0);
+    reg_write(REG_MBIST_INJECT, 32'h0);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    for (int t = 0; t < TRACKS; t++) begin
+      track_mode[t] = TRACK_ACTIVE;
+    end
+
+    // Link resets at every sclk phase, each followed at once by a packet
+    for (int phase = 0; phase < 5; phase++) begin
+      link_acquire();
+      ready_before = u_host.ready_count;
+      host_call(2, CMD_WRITE_REG, REG_CONTROL, 1, '{CONTROL_LINK_RESET, 0, 0, 0, 0, 0, 0, 0},
+                phase, 0, -1, 0.0, status, rdata);
+      check(status == 0, $sformatf("link reset write status %0d", status));
+      if (u_host.ready_count == ready_before) begin
+        u_host.wait_ready(20000, seen);
+      end
+      check(u_host.ready_count == ready_before + 1,
+            $sformatf("%0d READY packets after the link reset at phase %0d",
+                      u_host.ready_count - ready_before, phase));
+      host_call(0, CMD_READ_REG, REG_ID, 2, no_words(), 0, 0, -1, 0.0, status, rdata);
+      link_release();
+      check(status == 0 && rdata[0] == CHIP_ID && rdata[1] == 32'h0,
+            $sformatf("first access after the link reset at phase %0d: status %0d,%s", phase,
+                      status, words_text(rdata, 2)));
+    end
+
+    // One-cycle chip resets at every sclk phase, each cutting a host packet
+    for (int phase = 0; phase < 5; phase++) begin
+      cut_packet(phase);
+    end
+    reset_state_check("after the one-cycle resets");
+
+    // Track 5 reset and released at the sclk phases that the resets run
+    // leaves out
+    for (int phase = 0; phase < 4; phase++) begin
+      track_reset_at_phase(4, phase);
+    end
+    track_mode[4] = TRACK_ACTIVE;
+
+    // A one-cycle reset with every radio in mid-frame
+    bring_up(WL_PD, 2, 2, WL_DL_LEN, WL_SLOT, WL_SUB, 2 * WL_SUB);
+    start_run();
+    traffic_enable = 1;
+    wait_cycle_start(1);
+    wait_until(cycle_start + dl_len + 2 * slot_len + 4000);
+    pause_traffic();
+    short_reset(2);
+
+    // Every track takes part again. Track 2's frames start before their
+    // slots open, so that frame_rx writes as pd_mover reads the slot before.
+    for (int s = 1; s < SLOTS; s++) begin
+      plan_send(1, 0, 1, s, SEND_EARLY);
+    end
+    sent_start = frames_good_sent;
+    acked_start = frames_good_acked;
+    bring_up(WL_PD, 1, 2, RS_DL_LEN, RS_SLOT, RS_SUB, RS_SUB);
+    start_run();
+    traffic_enable = 1;
+    sweep_after_cycle(1);
+    wait_cycle_start(2);
+    wait_until(cycle_start + dl_len - 64);
+    sent = frames_good_sent - sent_start;
+    acked = frames_good_acked - acked_start;
+    pause_traffic();
+    check(sent >= DEVICES && acked == sent,
+          $sformatf("%0d of %0d good frames acknowledged after the resets", acked, sent));
+  endtask
+
+  // ========================================================================
+  // Test: overload
+  // ========================================================================
+
+  // Every uplink of sub-cycle 0 overloads the radio's ADC; the retries that
+  // follow are clean. The frames take the bench chain's verdicts, which the
+  // ACK bits, the input image and the status words must show.
+  task automatic test_overload();
+    chain_enable = 1;
+    for (int t = 0; t < TRACKS; t++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        plan_send(1, 0, t, s, SEND_OVERLOAD);
+      end
+    end
+    rx_freq_low = 0;
+    rx_freq_high = 0;
+    bring_up(WL_PD, 2, 2, WL_DL_LEN, WL_SLOT, WL_SUB, 2 * WL_SUB);
+    start_run();
+    traffic_enable = 1;
+    sweep_after_cycle(1);
+    wait_cycle_start(2);
+    wait_until(cycle_start + dl_len - 64);
+    pause_traffic();
+    note($sformatf("%0d overloaded frames, %0d of them good; discriminator %0d to %0d before saturation",
+                   frames_marginal, frames_marginal_good, rx_freq_low, rx_freq_high));
+    check(frames_marginal == TRACKS * SLOTS && frames_marginal_good > 0 &&
+          frames_marginal_good < frames_marginal,
+          "overloaded frames did not give both verdicts");
+  endtask
+
+  // ========================================================================
   // Run selection
   // ========================================================================
 
@@ -1548,6 +1734,8 @@ module moorhen_bb_tb;
       "resets":   test_resets();
       "hostlink": test_hostlink();
       "radioerr": test_radioerr();
+      "overload": test_overload();
+      "restart":  test_restart();
       default:    fail($sformatf("unknown test %s", name));
     endcase
     finish_run();

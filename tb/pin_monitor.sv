@@ -47,7 +47,11 @@ module pin_monitor (
     end
   end
 
+  // A chip reset restarts the divider, even one too short for an sclk edge
   always @(negedge clk) begin
+    if (in_chip_reset) begin
+      locked = 0;
+    end
     if (locked && (sclk[1] != sclk[0] || hclk_tx != sclk[0])) begin
       fail($sformatf("forwarded clocks differ: sclk %b hclk_tx %b", sclk, hclk_tx));
     end

@@ -208,6 +208,15 @@ module radio_model #(
     return (value > 31) ? 31 : ((value < -32) ? -32 : value);
   endfunction
 
+  // The interferer sits air_tone_hz from the wanted channel, which the
+  // radio delivers at its 1 MHz IF
+  function automatic void add_tone(int tau, inout int i_value, inout int q_value);
+    real phase;
+    phase = air_tone_phase[TRACK] + TWO_PI * (1.0e6 + air_tone_hz[TRACK]) * real'(tau) / TICK_HZ;
+    i_value += $rtoi($floor(real'(air_tone[TRACK]) * $cos(phase) + 0.5));
+    q_value += $rtoi($floor(real'(air_tone[TRACK]) * $sin(phase) + 0.5));
+  endfunction
+
   // The bench's receive chain sees every sample that the chip captures
   function automatic void receive_chain(int i_value, int q_value);
     bit          value;
@@ -248,10 +257,19 @@ module radio_model #(
       if (air_active[TRACK] && air_channel[TRACK] == tuned_hop) begin
         tau = 2 * int'(sclk_count) - air_start_tick[TRACK];
         modulate_sample(TRACK, tau, air_carrier[TRACK], i_value, q_value);
-        if (air_noise[TRACK] > 0.0 && tau >= 0 && tau < air_count[TRACK] * TICKS_PER_BIT) begin
-          i_value = clamp_sample(i_value + noise_sample(TRACK * 2, 32'(sclk_count), air_noise[TRACK]));
-          q_value = clamp_sample(q_value + noise_sample(TRACK * 2 + 1, 32'(sclk_count), air_noise[TRACK]));
+        if (tau >= 0 && tau < air_count[TRACK] * TICKS_PER_BIT) begin
+          if (air_noise[TRACK] > 0.0) begin
+            i_value += noise_sample(TRACK * 2, 32'(sclk_count), air_noise[TRACK]);
+            q_value += noise_sample(TRACK * 2 + 1, 32'(sclk_count), air_noise[TRACK]);
+          end
+          if (air_tone[TRACK] > 0) begin
+            add_tone(tau, i_value, q_value);
+          end
         end
+
+        // The ADC clips at full scale
+        i_value = clamp_sample(i_value);
+        q_value = clamp_sample(q_value);
       end
       sample_bits = sample_nibbles(i_value, q_value);
       if (chain_enable) begin

@@ -23,6 +23,8 @@ package scoreboard;
   localparam int SEND_BAD      = 1;
   localparam int SEND_LOST     = 2;
   localparam int SEND_MARGINAL = 3;
+  localparam int SEND_OVERLOAD = 4;
+  localparam int SEND_EARLY    = 5;
 
   localparam int IMAGE_IN     = 0;
   localparam int IMAGE_STATUS = 1;
@@ -99,6 +101,12 @@ package scoreboard;
   logic [7:0] air_channel [TRACKS];
   int         air_carrier [TRACKS];
   real        air_noise [TRACKS];
+
+  // Interfering carrier during the frame: peak, offset from the wanted
+  // channel and start phase
+  int         air_tone [TRACKS];
+  real        air_tone_hz [TRACKS];
+  real        air_tone_phase [TRACKS];
 
   bit device_present [TRACKS][SLOTS];
   int send_plan [int];
@@ -440,6 +448,7 @@ package scoreboard;
     for (int t = 0; t < TRACKS; t++) begin
       air_active[t] = 0;
       air_noise[t] = 0.0;
+      air_tone[t] = 0;
       follow_start[t] = 0;
       radio_abort[t] = 0;
       hold_low[t] = 0;
@@ -662,20 +671,23 @@ package scoreboard;
     return mix(track * SLOTS + slot + 1, uid, w);
   endfunction
 
+  logic [31:0] sent_words [TRACKS][SLOTS][8];
+
   function automatic void device_sent(int track, int slot, int kind,
                                       logic [31:0] words [8]);
     int d;
+    sent_words[track][slot] = words;
     if (!taking_part[track] || !open_now[track][slot]) begin
       return;
     end
     d = device_now[track][slot];
     case (kind)
-      SEND_OK:  verdict_now[track][slot] = VERDICT_GOOD;
-      SEND_BAD: verdict_now[track][slot] = VERDICT_BAD;
-      default:  verdict_now[track][slot] = VERDICT_NOFRAME;
+      SEND_OK, SEND_EARLY: verdict_now[track][slot] = VERDICT_GOOD;
+      SEND_BAD:            verdict_now[track][slot] = VERDICT_BAD;
+      default:             verdict_now[track][slot] = VERDICT_NOFRAME;
     endcase
-    marginal_now[track][slot] = (kind == SEND_MARGINAL);
-    if (kind == SEND_OK) begin
+    marginal_now[track][slot] = (kind == SEND_MARGINAL || kind == SEND_OVERLOAD);
+    if (kind == SEND_OK || kind == SEND_EARLY) begin
       frames_good_sent++;
       if (!copied[d]) begin
         logic [31:0] record [8];
@@ -724,6 +736,11 @@ package scoreboard;
     verdict_now[track][slot] = !found ? VERDICT_NOFRAME : (good ? VERDICT_GOOD : VERDICT_BAD);
     d = device_now[track][slot];
     if (good) begin
+      for (int w = 0; w < pd_words; w++) begin
+        check(words[w] == sent_words[track][slot][w],
+              $sformatf("track %0d slot %0d good verdict with word %0d %08h, sent %08h",
+                        track + 1, slot, w, words[w], sent_words[track][slot][w]));
+      end
       frames_marginal_good++;
       if (!copied[d]) begin
         logic [31:0] record [8];
