@@ -279,3 +279,37 @@ their fixes are these.
        each corner, as sign-off extracts them, into one file, and fails
        on any driver without parasitics. See tests/flat_timing.
      - ``make flat-timing`` and ``make flat-timing-bad``.
+   * - R3-4
+     - Shift-mode hold repair put 3 to 5 delay cells on every radio input
+       (run R15), because sign-off's shift constraints let the tester
+       change an input at the clock edge and each radio input is also a
+       chain or capture input. The radio input's pad and route took 6.16
+       ns at the slow corner, and the chip's part of the radio input path
+       14.18 ns of its 14.85 ns.
+     - minor
+     - None in this release. A tester window of 5 to 10 ns after the edge
+       removed the cells (run R17), but sign-off requires a minimum input
+       delay of at most 0 ns at the pins. The budget is met with the
+       cells in place.
+     - tests/budgets on the signed-off run (chip's part of the radio
+       input path against 14.85 ns).
+   * - R3-5
+     - The chip's mutant score rested on the claim that the +511 clamp of
+       ``freq_disc`` is out of reach at 12 taps, from the discriminator's
+       peak with the wanted signal (about 320). No run drove the receiver
+       into the ADC's clipping, as a strong frame or an adjacent-channel
+       carrier does on a real radio, and no rule said what the track must
+       do then.
+     - minor
+     - doc/interface.rst, section 4.6 states the overload rule (receive
+       the frame, or report it bad, never a false good one). A bound over
+       the filter coefficients with every input at full scale limits the
+       cross product to 16,320 (+2,040 after the shift), so it does not
+       rule the clamp out. A search over every full-scale 6-bit input
+       window at 12 taps found no window that reaches the -512 clamp,
+       and +317 as the largest positive output; its search for +511 had
+       not ended and is undecided.
+     - Bench run ``+test=overload``: frames at twice full scale with
+       the largest carrier offset and a carrier 1 or 2 MHz away, checked
+       at the pins. The discriminator stays within -233 and +261, and
+       mutant 19 of the chip's draw survives it.
