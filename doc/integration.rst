@@ -195,6 +195,20 @@ the pin.
 5 Known limits of this release
 ==============================
 
-The limits that an integrator must know are listed in the README's status
-section and in signoff/pending, each with its figure. The design is not
-signed off.
+Release 1.0 is signed off at the track level and open at the chip level
+on the mutant score alone (run R18). The limits that an integrator must
+know are these.
+
+=====================================  ==============================================
+Limit                                  Figure (run R18)
+=====================================  ==============================================
+chip mutant score                      25 of 30 caught, 26 needed; no survivor can
+                                       change a pin (signoff/pending)
+radio input path, chip's part          14.21 of 14.85 ns at the slow corner, with
+                                       three to five shift-mode hold delay cells on
+                                       every radio input
+setup and hold, chip                   +0.103 ns and +0.030 ns
+track Liberty views                    nominal wire delays at all three corners
+fast-corner SRAM timing                the kit's -55 C view stands in for -40 C
+ATPG                                   no pattern set; scan checked by a flush test
+=====================================  ==============================================

@@ -156,11 +156,52 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 0
      - 0
      - 293,878
+   * - R15
+     - chip
+     - 53% outline, floorplan to GDS; full sign-off: record fails on the
+       moved outline, mutants open
+     - +0.156
+     - 0
+     - +0.029
+     - 0
+     - 0
+     - 293,260
+   * - R16
+     - both
+     - SRAM clock branch; make signoff-record from a clean clone: track
+       PASS, chip OPEN (mutants)
+     - +0.103
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 290,219
+   * - R17
+     - chip
+     - tester input window; GDS after two DPL-0036 stops in the antenna
+       rounds; sign-off stopped on the sdc check
+     - +0.361
+     - 0
+     - +0.017
+     - 0
+     - n/a
+     - 288,020
+   * - R18
+     - both
+     - make signoff in R16's clone at the release commit (stages from the
+       detailed route redone): @@R18VERDICT@@
+     - @@R18SETUP@@
+     - 0
+     - @@R18HOLD@@
+     - 0
+     - @@R18DRC@@
+     - 290,219
 
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
 maximum RC. The records of the individual runs follow in this folder: r1_chip_standin.rst,
 r2_track_place.rst, r4_track_signoff.rst (R3, R4, R6), r5_chip_route.rst,
 r8_chip_signoff.rst (R7, R8), r9_track_signoff.rst (R9, R12),
-r10_chip_signoff.rst (R10) and r13_chip_signoff.rst (R11, R13, R14). The file
+r10_chip_signoff.rst (R10), r13_chip_signoff.rst (R11, R13, R14) and
+r15_chip_outline.rst (R15 to R19). The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.

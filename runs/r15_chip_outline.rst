@@ -108,3 +108,67 @@ space between the two tracks. The case was reproduced on R17's global
 route database with a diode beside the gate, and cleared once every cell
 that lies in a region joins the region's group before the antenna
 rounds legalize (flow/moorhen_bb/reroute.tcl).
+
+With the route through, R17 reached GDS with 16,654 chip cells. Its
+sign-off with ``--record`` timed it at +0.361 ns of setup and +0.017 ns
+of hold (shift, fast), and was stopped after the groups below, since one
+had failed.
+
+::
+
+    FAIL  sdc          29 of 30 items passed, 327 s
+            fail input_delay/shift: hclk_rx, host_rxd[0], host_rxd[1] and 24 more:
+            [5, 10] ns against the pin edge at slow_1p08V_125C (min at most 0, max at least 10)
+
+Sign-off requires a minimum input delay of at most 0 ns at the pins, so
+the tester window is not the project's to set. The shift constraints went
+back to inputs that change at the clock edge, and the delay cells on the
+radio inputs stand (section 2), with the chip's part of the radio input
+path inside its budget. The 22 other groups that ended on R17 passed.
+DRC, LVS and mutants had not ended when the run was stopped, and are
+not judged for R17.
+
+5 Release build (R18)
+=====================
+
+Run R18 ran ``make signoff THREADS=4`` in the clone of R16 after it was
+brought to commit 9d16fe9, which restored the shift constraints and
+carried the antenna-round fixes of R17. The content stamps redid the
+floorplan (its report's wording only, with an identical database) and
+every stage from the detailed route on; the route came out as R16's, with
+16,790 chip cells and the same timing. Both levels were signed off
+against runs/signoff.csv, which holds R16's chip figures and R12's track
+figures, and the own checks ran.
+
+::
+
+   SIGNOFF PASS track: 28 passed; not applicable: lock, frozen, rebuilt,
+   levels, goals, faults
+   SIGNOFF OPEN moorhen_bb (not signed off): 29 passed; open: mutants;
+   not applicable: lock, frozen, rebuilt, faults
+
+``lock`` is not applicable in a clone outside the project's folder, and
+CI checks it. The record check passed at both levels.
+
+=====================  ================================================
+Item                   R18 figure
+=====================  ================================================
+setup, slow            +0.103 ns in func and mbist, cfg_track_reset[2]
+                       to buf_req[3]; shift +20.838 ns
+hold                   +0.030 ns (fast), every mode
+DRC                    0 markers
+LVS                    pass
+IR drop                0.42 % at 75.0 mW
+mutants                25 of 30 (at least 26)
+utilization            52.9 % (window 52 % to 54 %)
+die                    2,352 x 2,352 um, 5,531,904 um2
+=====================  ================================================
+
+Every own check passed on R18: four-state reset, hop loop (4 cycles
+worst), utilization, macro paths, floorplan of both levels, scan flush of
+every chain (1,831 to 1,832 flops), flat timing (equal to sign-off in
+func and mbist, hold within 0.003 ns in shift), current density (worst
+ratio 0.270 on the chip's Metal1, supply pads 0.064) and clock skew. The
+memory-path, budget and pad-list scripts were run on R18 for
+doc/plan.rst and doc/pads.rst, and ``make handoff`` built every view from
+its databases.
