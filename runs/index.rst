@@ -189,12 +189,13 @@ slow and fast corners. Area is the standard-cell area of the level.
    * - R18
      - both
      - make signoff in R16's clone at the release commit (stages from the
-       detailed route redone): @@R18VERDICT@@
-     - @@R18SETUP@@
+       detailed route redone): track PASS, chip OPEN
+       (mutants), own checks pass
+     - +0.103
      - 0
-     - @@R18HOLD@@
+     - +0.030
      - 0
-     - @@R18DRC@@
+     - 0
      - 290,219
 
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
