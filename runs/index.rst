@@ -188,7 +188,7 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 288,020
    * - R18
      - both
-     - make signoff in R16's clone at the release commit (stages from the
+     - make signoff in R16's clone at commit 9d16fe9 (stages from the
        detailed route redone): track PASS, chip OPEN
        (mutants), own checks pass
      - +0.103
