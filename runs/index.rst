@@ -197,6 +197,16 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 0
      - 0
      - 290,219
+   * - R19
+     - both
+     - bench, gatesim, coverage and mutants with the runs overload and
+       restart, on R18's netlists: track pass, chip mutants open
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
 maximum RC. The records of the individual runs follow in this folder: r1_chip_standin.rst,

@@ -164,6 +164,12 @@ utilization            52.9 % (window 52 % to 54 %)
 die                    2,352 x 2,352 um, 5,531,904 um2
 =====================  ================================================
 
+The pictures of R18 are its global-route congestion map
+(r18_chip_congestion.png, no overflow, 16.5% of the judged gcells at
+capacity), its routed DEF (chip_routed.png) and its merged GDS without
+fill (chip_gds.png, in the README). R16 to R18 share R15's placement
+(r15_chip_placed.png).
+
 Every own check passed on R18: four-state reset, hop loop (4 cycles
 worst), utilization, macro paths, floorplan of both levels, scan flush of
 every chain (1,831 to 1,832 flops), flat timing (equal to sign-off in
@@ -172,3 +178,25 @@ ratio 0.270 on the chip's Metal1, supply pads 0.064) and clock skew. The
 memory-path, budget and pad-list scripts were run on R18 for
 doc/plan.rst and doc/pads.rst, and ``make handoff`` built every view from
 its databases.
+
+6 Bench additions (R19)
+=======================
+
+The bench runs overload and restart were added after R18 for the chip's
+surviving mutants. Run R19 ran bench, gate-level simulation, coverage and
+mutants of both levels at commit a4f418b against R18's synthesized and
+final netlists.
+
+======  ===========================  ===========================
+Check   Track                        Chip
+======  ===========================  ===========================
+bench   8 of 8 items pass            11 of 11 items pass
+gatesim 10 of 10 items pass          14 of 14 items pass
+cover   97.7 % lines, 97.3 %         98.5 % lines, 98.2 %
+        branches                     branches
+mutants 26 of 30, pass               25 of 30, open
+======  ===========================  ===========================
+
+The chip's five survivors are those of R13 to R18, so neither run caught
+one. Their tests and reasons stand in signoff/pending. CI (``.ci/run``)
+passed on the same bench in a fresh clone with an empty HOME.
