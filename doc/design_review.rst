@@ -304,11 +304,13 @@ their fixes are these.
      - doc/interface.rst, section 4.6 states the overload rule (receive
        the frame, or report it bad, never a false good one). A bound over
        the filter coefficients with every input at full scale limits the
-       cross product to 16,320 (+2,040 after the shift), so it does not
-       rule the clamp out. A search over every full-scale 6-bit input
-       window at 12 taps found no window that reaches the -512 clamp,
-       and +317 as the largest positive output; its search for +511 had
-       not ended and is undecided.
+       cross product to 4,480 (+560 after the shift), so it does not
+       rule the clamp out. A branch-and-bound search over every window
+       of 13 samples of 6-bit I and Q at 12 taps, with the RTL's
+       rounding and 7-bit saturation, found no window that reaches
+       either clamp (cross product 4,096 or -4,097). It was run with a
+       program outside the repository and is not repeated by any target.
+       The largest outputs found are +317 and -282.
      - Bench run ``+test=overload``: frames at twice full scale with
        the largest carrier offset and a carrier 1 or 2 MHz away, checked
        at the pins. The discriminator stays within -233 and +261, and
