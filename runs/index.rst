@@ -208,6 +208,9 @@ slow and fast corners. Area is the standard-cell area of the level.
      - n/a
      - n/a
 
+Release 1.0 is commit ea4a7ee, with the layout of R18 and the bench of
+R19.
+
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
 maximum RC. The records of the individual runs follow in this folder: r1_chip_standin.rst,
 r2_track_place.rst, r4_track_signoff.rst (R3, R4, R6), r5_chip_route.rst,

@@ -44,8 +44,7 @@ repository; R18 is `make signoff` at the release commit. The RTL is frozen at co
 
 ## Release 1.0
 
-Release 1.0 is the commit that brought this section in, named in the
-run table (runs/index.rst). Its layout and sign-off figures are
+Release 1.0 is commit ea4a7ee. Its layout and sign-off figures are
 those of run R18, `make signoff` in a clean clone at commit 9d16fe9,
 which rebuilt both levels, signed off the track (SIGNOFF PASS) and the
 chip (SIGNOFF OPEN, mutants), compared both with runs/signoff.csv and ran
@@ -69,7 +68,9 @@ SHA-256 sums and the commit (doc/integration.rst, section 1):
 
 The package pin list with its bond order is doc/pads.rst (`make
 pad-list`), and the MBIST sequence and scan chains are in
-doc/test_notes.rst. Nothing in build/ is committed.
+doc/test_notes.rst. `make handoff` on R18's databases at ea4a7ee wrote
+25 views and their manifest in 20 seconds. Nothing in build/ is
+committed.
 
 ## Status
 
