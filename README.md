@@ -14,7 +14,7 @@ partition placed five times.
 
 **Release 1.0 is not signed off at the chip level.** The track signs off
 (SIGNOFF PASS, runs R12 and R18). The chip's full sign-off in run R18,
-`make signoff` at the release commit, passes every check but one: the
+`make signoff` in a clean clone at commit 9d16fe9, passes every check but one: the
 mutant score, 25 of 30 caught where 26 are needed, which stands open in
 signoff/pending with the tests tried. Every own check passes on R18.
 
