@@ -90,6 +90,9 @@ Open in this release:
   its smallest value of 12 (design review DR-11, run record R2).
 * No ATPG pattern set is generated; the scan chains are checked by a
   flush test.
+* The seven bench runs take 33 to 40 s together on the RTL, depending on
+  the machine's load, close to the bench's time limit in sign-off. They
+  passed in R19 and in CI.
 
 Closed for this release: the chip redrawn to its locked 53% outline
 (design review R3-1), the SRAM clock pins taken from the top of the tree
