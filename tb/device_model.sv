@@ -135,7 +135,7 @@ module device_model #(
     end
     serial = 0;
     forever begin
-      wait (sub_serial != serial);
+      while (sub_serial == serial) @(bench_step);
       serial = sub_serial;
       epoch = run_epoch;
       k = subcycle;

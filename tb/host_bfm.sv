@@ -182,14 +182,17 @@ module host_bfm (
     host_rxd <= 4'h0;
   endtask
 
-  // In test mode the receive domain runs on clk, so a nibble is driven
-  // after every falling clk edge and captured at the next rising one
+  // In test mode the receive domain runs on clk, so a nibble is driven at
+  // every falling clk edge and captured at the next rising one. The falling
+  // edge is reached by a delay, which keeps the bench free of negedge waits.
   task automatic send_nibbles_on_clk();
     for (int n = 0; n < 2 * send_length; n++) begin
-      @(negedge clk);
+      @(posedge clk);
+      #(clk_period / 2.0);
       host_rxd <= (n % 2 == 0) ? send_bytes[n / 2][7:4] : send_bytes[n / 2][3:0];
     end
-    @(negedge clk);
+    @(posedge clk);
+    #(clk_period / 2.0);
     last_capture = now;
     host_rxd <= 4'h0;
   endtask
@@ -224,7 +227,7 @@ module host_bfm (
     fork
       begin
         fork
-          wait (answers_seen != consumed || in_chip_reset);
+          while (answers_seen == consumed && !in_chip_reset) @(bench_step);
           #(real'(ANSWER_TIMEOUT) * clk_period);
         join_any
         disable fork;
@@ -326,7 +329,7 @@ module host_bfm (
     request_serial = 0;
     done_serial = 0;
     forever begin
-      wait (request_serial != done_serial);
+      while (request_serial == done_serial) @(bench_step);
       serve();
       done_serial = request_serial;
     end
@@ -342,7 +345,7 @@ module host_bfm (
     fork
       begin
         fork
-          wait (ready_count != ready_base);
+          while (ready_count == ready_base) @(bench_step);
           #(real'(ready_timeout) * clk_period);
         join_any
         disable fork;

@@ -241,9 +241,7 @@ module moorhen_bb_tb;
   longint      op_answered;
 
   task automatic link_acquire();
-    while (link_busy) begin
-      wait (!link_busy);
-    end
+    while (link_busy) @(bench_step);
     link_busy = 1;
   endtask
 
@@ -280,7 +278,7 @@ module moorhen_bb_tb;
     u_host.request_stop = stop_after;
     u_host.request_stop_ns = stop_ns;
     u_host.request_serial++;
-    wait (u_host.done_serial == u_host.request_serial);
+    while (u_host.done_serial != u_host.request_serial) @(bench_step);
     status = u_host.result_status;
     rdata = u_host.result_data;
   endtask
@@ -297,7 +295,7 @@ module moorhen_bb_tb;
     op_expected = expected;
     op_what = what;
     op_serial++;
-    wait (op_done == op_serial);
+    while (op_done != op_serial) @(bench_step);
     link_release();
   endtask
 
@@ -440,7 +438,7 @@ module moorhen_bb_tb;
     op_serial = 0;
     op_done = 0;
     forever begin
-      wait (op_serial != op_done);
+      while (op_serial == op_done) @(bench_step);
       serve();
       op_done = op_serial;
     end
@@ -518,7 +516,7 @@ module moorhen_bb_tb;
     fork
       begin
         fork
-          wait (cycle_number >= wanted_cycle);
+          while (cycle_number < wanted_cycle) @(bench_step);
           #(real'(cycle_len) * 2.0 * period_ns + 1000000.0);
         join_any
         disable fork;
@@ -718,9 +716,7 @@ module moorhen_bb_tb;
     counted = 0;
     forever begin
       traffic_idle = 1;
-      while (!traffic_enable) begin
-        wait (traffic_enable);
-      end
+      while (!traffic_enable) @(bench_step);
       traffic_idle = 0;
       step++;
       choice = mix(32'h7AFF1C, step, 0);
@@ -746,9 +742,7 @@ module moorhen_bb_tb;
 
   task automatic pause_traffic();
     traffic_enable = 0;
-    while (!traffic_idle) begin
-      wait (traffic_idle);
-    end
+    while (!traffic_idle) @(bench_step);
   endtask
 
   // Every record and status, after the copies of sub-cycle k of a cycle
@@ -1147,6 +1141,11 @@ module moorhen_bb_tb;
     stop_run();
     sweep_after_cycle(1);
     check(frames_good_copied >= DEVICES, $sformatf("%0d frames copied after MBIST", frames_good_copied));
+
+    // A third run over tables and images that the host has rewritten since
+    pause_traffic();
+    reg_write(REG_TRACK_RESET, 32'h1F);
+    mbist_run(8'h00, 0);
   endtask
 
   // ========================================================================
@@ -1249,11 +1248,12 @@ module moorhen_bb_tb;
     reg_write(REG_SUB_LEN, WL_SUB + 10000);
     reg_expect(REG_CYCLE_LEN, 32'hFFFFF, WL_SUB + 10000, "CYCLE_LEN read-back");
     traffic_enable = 1;
-    sweep_after_cycle(2);
+    wait_cycle_start(2);
     test_mode_pulse();
+    sweep_after_cycle(2);
 
     // Chip reset in mid-frame, once the rejoined tracks' frames are acknowledged
-    wait_cycle_start(4);
+    wait_cycle_start(3);
     wait_until(cycle_start + dl_len + 2000);
     pause_traffic();
     for (int t = 0; t < TRACKS; t++) begin
@@ -1697,6 +1697,19 @@ module moorhen_bb_tb;
           frames_marginal_good < frames_marginal,
           "overloaded frames did not give both verdicts");
   endtask
+
+  // ========================================================================
+  // Bench handshakes
+  // ========================================================================
+
+  // Every handshake between bench processes wakes its waiters through
+  // bench_step
+  always @(op_serial or op_done or link_busy or traffic_enable or traffic_idle or wanted_cycle or
+           u_host.request_serial or u_host.done_serial or u_host.answers_seen or
+           u_host.ready_count or u_host.ready_base or u_pins.sync_serial or cycle_number or
+           sub_serial or run_epoch or in_chip_reset) begin
+    bench_step++;
+  end
 
   // ========================================================================
   // Run selection

@@ -47,8 +47,10 @@ module pin_monitor (
     end
   end
 
-  // A chip reset restarts the divider, even one too short for an sclk edge
-  always @(negedge clk) begin
+  // A chip reset restarts the divider, even one too short for an sclk edge.
+  // The outputs change only at rising clk edges, so they are compared just
+  // before each one.
+  always @(posedge clk) begin
     if (in_chip_reset) begin
       locked = 0;
     end
@@ -129,7 +131,7 @@ module pin_monitor (
     ctl_before = '0;
     serial = 0;
     forever begin
-      wait (sync_serial != serial);
+      while (sync_serial == serial) @(bench_step);
       serial = sync_serial;
       epoch = run_epoch;
       start = cycle_start;
@@ -139,7 +141,7 @@ module pin_monitor (
           fork
             begin
               fork
-                wait (sync_serial != serial || run_epoch != epoch);
+                while (sync_serial == serial && run_epoch == epoch) @(bench_step);
                 #(real'(due - now) * clk_period);
               join_any
               disable fork;

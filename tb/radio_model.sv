@@ -42,6 +42,11 @@ module radio_model #(
   longint downlink_end;
   bit     downlink_bits [0:MAX_BITS-1];
 
+  // sclk edges at which TXD was first seen low after a downlink, and at
+  // which the start bit of the last control word was seen
+  longint downlink_end_edge;
+  longint control_start_edge;
+
   function automatic void radio_fail(string message);
     if (run_active && track_mode[TRACK] == TRACK_ACTIVE && !in_chip_reset) begin
       fail($sformatf("radio %0d: %s", TRACK + 1, message));
@@ -53,6 +58,7 @@ module radio_model #(
     control_count = 0;
     downlink_busy = 0;
     following = 0;
+    downlink_end_edge = -1;
   endfunction
 
   // ========================================================================
@@ -132,6 +138,7 @@ module radio_model #(
         radio_fail("hop word while a downlink frame is on TXD");
       end
       tuned_hop = hop;
+      downlink_end_edge = -1;
       mode = MODE_TX;
       streaming = 0;
       hop_word_seen(TRACK, hop, now);
@@ -140,6 +147,14 @@ module radio_model #(
         radio_fail("receive word while a downlink frame is on TXD");
       end
       receive_word_seen(TRACK, hop, tuned_hop, downlink_end, now);
+
+      // The receive word's start bit leaves at the launch strobe at which
+      // TXD returns low, so the radio sees both at one sclk edge
+      if (downlink_end_edge >= 0 && control_start_edge != downlink_end_edge) begin
+        radio_fail($sformatf("receive word started %0d sclk periods after TXD returned low",
+                             control_start_edge - downlink_end_edge));
+      end
+      downlink_end_edge = -1;
       mode = MODE_RX;
       streaming = 1;
       stream_first_edge = sclk_count + 1;
@@ -154,6 +169,7 @@ module radio_model #(
       if (value) begin
         control_busy = 1;
         control_count = 0;
+        control_start_edge = sclk_count;
       end
       return;
     end
@@ -185,6 +201,7 @@ module radio_model #(
       downlink_index++;
       if (downlink_index == downlink_length) begin
         downlink_busy = 0;
+        downlink_end_edge = sclk_count;
         if (value) begin
           radio_fail("TXD not low after the last downlink bit");
         end

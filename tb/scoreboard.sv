@@ -81,6 +81,11 @@ package scoreboard;
     end
   endfunction
 
+  // Bench processes wait for each other's handshakes on this one counter,
+  // which the testbench advances whenever a handshake variable changes.
+  // One shared event control costs the simulator far less than one per wait.
+  int bench_step;
+
   function automatic void note(string message);
     $display("BENCH NOTE @%0d [%s] %s", now, test_name, message);
   endfunction
