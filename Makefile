@@ -15,6 +15,7 @@ include flow/handoff.mk
 include flow/pad_list.mk
 include tests/memory_paths/memory_paths.mk
 include tests/budgets/budgets.mk
+include tests/miter/miter.mk
 
 # ==========================================================================
 # Simulation
