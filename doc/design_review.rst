@@ -308,10 +308,122 @@ their fixes are these.
        rule the clamp out. A branch-and-bound search over every window
        of 13 samples of 6-bit I and Q at 12 taps, with the RTL's
        rounding and 7-bit saturation, found no window that reaches
-       either clamp (cross product 4,096 or -4,097). It was run with a
-       program outside the repository and is not repeated by any target.
-       The largest outputs found are +317 and -282.
+       either clamp (cross product 4,096 or -4,097). That search was
+       run outside the repository. ``make freq-clamp`` (tests/miter)
+       now decides the same question with an SMT solver over the RTL's
+       integer arithmetic: neither +511 nor -512 is reachable (48 queries
+       each side, 13 s), and with the clamp lowered to 200
+       (``make freq-clamp-bad``) both sides are reached (+205, -203) and
+       replayed in the RTL.
      - Bench run ``+test=overload``: frames at twice full scale with
        the largest carrier offset and a carrier 1 or 2 MHz away, checked
        at the pins. The discriminator stays within -233 and +261, and
        mutant 19 of the chip's draw survives it.
+
+4 Surviving mutants
+===================
+
+Sign-off's mutant check left five of the chip's 30 mutants and two of its
+20 control mutants alive, and four of the track's 30 and three of its 20
+control mutants. Each survivor was given three attempts: sign-off's own
+proof with a longer time-out (run R20), a miter of the clean and the
+mutated RTL with a trace search and a proof (``make miter``,
+tests/miter), and directed bench cases. Sign-off's proofs run under a CPU
+limit of 20 s that ``patience`` does not raise, and no chip survivor was
+decided by them. A mutant proved equal here still counts as a survivor
+in sign-off's score.
+
+The answer for each survivor is given in the following table. "Undecided"
+means that the PDR proof ran into its 600 s limit and that the BMC found
+no difference up to the depth given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Survivor
+     - Change
+     - Miter (tests/miter)
+     - Bench and answer
+   * - chip 0
+     - ``u_track5.u_reset_sync.stage1_q`` never reset: the track's
+       reset ends one cycle early after each ``cfg_reset`` or ``rst_n``
+       release.
+     - At track scope with free inputs, a UL_CLOSE event one cycle after
+       the release gives an early no-frame verdict (depth 5). Under the
+       chip's rule that no event reaches a track until ``TRACK_RESET``
+       has been low for three cycles: undecided.
+     - Track resets at every sclk phase (resets, radioerr, restart)
+       catch nothing, since ``slot_sched`` and ``pd_mover`` never address
+       a track in its first three cycles. Open, no pin trace known.
+   * - chip 7
+     - ``u_track5.u_mbist_collar.address`` never reset.
+     - Proved equal at collar scope with free inputs (PDR, 2 s).
+     - Equal: the address is loaded at every start.
+   * - chip 10
+     - ``u_track2.u_slot_buf.ren`` stuck at 1: A_REN high during writes.
+     - With free inputs ``buf_rdata`` differs outside a read's
+       ``buf_ack`` (depth 8). With the BIST order of ``mbist_ctrl`` and
+       ``buf_rdata`` compared only where it is taken: undecided.
+     - ``pd_mover`` takes ``buf_rdata`` only at a read's ``buf_ack``.
+       Open, no pin trace known.
+   * - chip 19
+     - Bit 7 of ``freq_disc``'s +511 clamp constant inverted.
+     - ``make freq-clamp``: neither clamp is reachable at 12 taps.
+     - Equal: the overload run stays within -233 and +261.
+   * - chip 27
+     - ``u_host_link.u_host_rx.capture_valid_q`` never reset: one
+       extra 0x0 nibble after each reset of the ``hclk_rx`` domain.
+     - Free host: BMC to depth 36 (Yices) and 52 (bmc3), PDR undecided.
+       Host idle until READY: PDR undecided.
+     - The extra nibble is the idle value and reaches the decoder while
+       it answers READY, so it is dropped. A difference needs a host that
+       sends between the answer to the link-reset write and READY, which
+       section 7.5 of the interface specification forbids. Open.
+   * - chip 91 (control)
+     - ``hop_plain`` written by every table return of the prefetch.
+     - BMC to depth 28, PDR undecided.
+     - ``hop_plain`` is right when the prefetch ends, before any hop load
+       reads it. Open.
+   * - chip 100 (control)
+     - The hop table collar runs on after its checkerboard pass.
+     - The 8-word model shows the collar driving the BIST port after its
+       pass (depth 169). Full size undecided.
+     - Caught by the fourth MBIST of the mbist run, started about 2,050
+       cycles after the third one's interrupt: a read in flight at the
+       start fails macro 5.
+   * - track 22
+     - ``ul_open`` stuck at 1 in the receive window logic.
+     - BMC to depth 15.
+     - A frame outside a window writes only into the last slot's area,
+       after that slot's copy has ended, and gets no verdict. Open.
+   * - track 23
+     - Bit 4 of ``timing_rec``'s +511 clamp constant inverted.
+     - BMC to depth 10. No bound like the freq clamp's was made.
+     - Open.
+   * - track 30
+     - ``chan_filter`` ``product_valid`` stuck at 1.
+     - BMC to depth 14.
+     - Open.
+   * - track 31
+     - ``start_receive`` inverted as the condition that clears
+       ``receive_pending``.
+     - BMC to depth 14.
+     - The pending path is used only when a downlink ends while a hop
+       word is sent or pending, which the frame rules of section 6.2
+       exclude. The radio model now checks that a receive word starts at
+       the sclk edge where TXD returns low; it does not catch this
+       mutant. Open.
+   * - track 91 (control)
+     - ``chan_filter`` ``align`` stuck at 0 in ``acc_done``.
+     - BMC to depth 14.
+     - Open.
+   * - track 94 (control)
+     - Bit 3 of the ``bits_left`` value in ``frame_tx`` inverted.
+     - No miter was built.
+     - Open.
+   * - track 96 (control)
+     - ``cfg_reset_q`` never reset.
+     - The same early release as chip 0, with the same trace at the
+       track's pins.
+     - No event reaches a track within three cycles of a reset. Open.

@@ -500,7 +500,8 @@ BAD_CMD and TIMEOUT.
 
 After ``rst_n`` and after every link reset, ``host_link`` sends one READY
 packet (type 0xC0, status 0, no data) once the ``hclk_rx`` domain has
-left reset. The host sends nothing before READY. Writing
+left reset. The host sends nothing before READY and holds ``host_rxd``
+at the idle value 0x0 from the reset until then. Writing
 ``CONTROL.link_reset`` resets the ``hclk_rx`` domain and empties the
 FIFO; the answer to that write is sent before the reset is applied.
 

@@ -5,6 +5,10 @@
 include = "signoff/moorhen_bb.limits.toml"
 design  = "design.json"
 
+# patience is left unset. At 15 the mutant proofs kept their 20 s CPU limit
+# (run R20), and without a limit those of the survivors did not decide in
+# 25 minutes.
+
 [vars]
 track_views = "build/track"
 

@@ -981,6 +981,8 @@ module moorhen_bb_tb;
   // Test: MBIST
   // ========================================================================
 
+  longint mbist_launched;
+
   task automatic mbist_run(logic [7:0] inject, bit report);
     longint launched;
     longint deadline;
@@ -989,6 +991,7 @@ module moorhen_bb_tb;
     expect_access(CMD_WRITE_REG, REG_CONTROL, 1, '{CONTROL_MBIST_START, 0, 0, 0, 0, 0, 0, 0},
                   0);
     launched = u_host.last_capture;
+    mbist_launched = launched;
     reg_expect(REG_STATUS, STATUS_MBIST_BUSY, STATUS_MBIST_BUSY, "mbist_busy during the run");
     reg_expect(REG_MBIST_RESULT, 32'h300, 32'h200, "MBIST_RESULT busy and not done during the run");
     expect_access(CMD_WRITE_REG, REG_CONTROL, 1, '{CONTROL_MBIST_START, 0, 0, 0, 0, 0, 0, 0},
@@ -1077,7 +1080,8 @@ module moorhen_bb_tb;
   endtask
 
   task automatic test_mbist();
-    bit seen_sync;
+    bit     seen_sync;
+    longint previous_irq;
     bring_up(WL_PD, 1, 2, WL_DL_LEN, WL_SLOT, WL_SUB, WL_SUB);
     cycle_timing_check();
     configure(WL_PD, 1, 2, WL_DL_LEN, WL_SLOT, WL_SUB, WL_SUB);
@@ -1146,6 +1150,15 @@ module moorhen_bb_tb;
     pause_traffic();
     reg_write(REG_TRACK_RESET, 32'h1F);
     mbist_run(8'h00, 0);
+
+    // A fourth run whose start lands about 2,050 cycles after the third
+    // run's interrupt, within a read element of a 256-word pass. A collar
+    // still running by then has a read in flight at the start.
+    previous_irq = u_pins.irq_rise;
+    wait_until(previous_irq + 1760);
+    mbist_run(8'h00, 0);
+    note($sformatf("fourth MBIST run started %0d cycles after the third one's interrupt",
+                   mbist_launched - previous_irq));
   endtask
 
   // ========================================================================
