@@ -195,15 +195,17 @@ the pin.
 5 Known limits of this release
 ==============================
 
-Release 1.0 is signed off at the track level and open at the chip level
-on the mutant score alone (run R18). The limits that an integrator must
-know are these.
+Release 1.1 is signed off at the track level and open at the chip level
+on the mutant score alone (run R22, with the layout of R18 and R21). The
+limits that an integrator must know are these.
 
 =====================================  ==============================================
-Limit                                  Figure (run R18)
+Limit                                  Figure (run R22)
 =====================================  ==============================================
-chip mutant score                      25 of 30 caught, 26 needed; no survivor can
-                                       change a pin (signoff/pending)
+chip mutant score                      25 of 30 caught, 26 needed; two survivors
+                                       proved equal by the project's miters, three
+                                       with no pin trace known (signoff/pending,
+                                       design review section 4)
 radio input path, chip's part          14.21 of 14.85 ns at the slow corner, with
                                        three to five shift-mode hold delay cells on
                                        every radio input

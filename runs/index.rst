@@ -207,15 +207,57 @@ slow and fast corners. Area is the standard-cell area of the level.
      - n/a
      - n/a
      - n/a
+   * - R20
+     - both
+     - mutants only, with ``patience = 15`` and without: the proofs keep
+       their 20 s CPU limit, same survivors (chip 25 of 30)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R21
+     - both
+     - make signoff in a clean clone at commit 8864c49: track PASS, chip
+       OPEN (mutants), figures equal to R18's, own checks pass
+     - +0.103
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 290,219
+   * - R22
+     - both
+     - make signoff at commit 9451a00 in R21's clone (no stage redone):
+       track PASS, chip OPEN (mutants 25 of 30, control 19 of 20), own
+       checks pass
+     - +0.103
+     - 0
+     - +0.030
+     - 0
+     - 0
+     - 290,219
+   * - R23
+     - both
+     - signoff run --release at 9451a00 on R21's databases: track
+       PASS, chip FAIL (mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Release 1.0 is commit ea4a7ee, with the layout of R18 and the bench of
-R19.
+R19. Release 1.1 has the layout of R21 and the sign-off of R22 and R23.
 
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
 maximum RC. The records of the individual runs follow in this folder: r1_chip_standin.rst,
 r2_track_place.rst, r4_track_signoff.rst (R3, R4, R6), r5_chip_route.rst,
 r8_chip_signoff.rst (R7, R8), r9_track_signoff.rst (R9, R12),
 r10_chip_signoff.rst (R10), r13_chip_signoff.rst (R11, R13, R14) and
-r15_chip_outline.rst (R15 to R19). The file
+r15_chip_outline.rst (R15 to R19) and r20_mutant_answers.rst (R20 to
+R23). The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.

@@ -12,35 +12,79 @@ partition placed five times.
 
 ![Merged GDS of the chip without fill (run R18): pad ring, seal ring, the five tracks' cells and slot buffers, the three center SRAMs and the chip logic between them](runs/chip_gds.png)
 
-**Release 1.0 is not signed off at the chip level.** The track signs off
-(SIGNOFF PASS, runs R12 and R18). The chip's full sign-off in run R18,
-`make signoff` in a clean clone at commit 9d16fe9, passes every check but one: the
-mutant score, 25 of 30 caught where 26 are needed, which stands open in
-signoff/pending with the tests tried. Every own check passes on R18.
+**Release 1.1 is not signed off at the chip level.** The track signs off
+(SIGNOFF PASS in runs R21 and R22, and in the release run R23). The
+chip passes every check of
+sign-off but one: the mutant score, 25 of 30 caught where 26 are needed.
+The item stands open in signoff/pending under a `tool:` reason. Sign-off
+proves each mutant under a CPU limit of 20 s that its `patience` setting
+does not raise (run R20), so none of the chip's survivors is decided
+there. The project's own miters (`make miter`, tests/miter) stand in for
+that proof. They prove two of the five survivors equal and find no
+difference for the other three within what the chip drives, and no
+directed case catches them (design review, section 4). Every own check
+passes.
 
 ## Targets and results
 
 Each figure names the run that produced it (runs/index.rst and the run
-records in runs/). Runs R16 and R18 built both levels from a clean clone of the
-repository; R18 is `make signoff` at the release commit. The RTL is frozen at commit 718ebe1.
+records in runs/). Run R21 built both levels from a clean clone of the
+repository at commit 8864c49, and R22 is `make signoff` in that clone at
+commit 9451a00, the sign-off commit of release 1.1. Its layout figures
+equal those of run R18. The RTL is frozen at commit 718ebe1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.741 ns; chip +0.103 ns (func and mbist), shift +20.838 ns | R18 sign-off |
-| Hold and removal, every mode and corner | slack >= 0 | track +0.043 ns; chip +0.030 ns | R18 sign-off |
-| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | R18 bench workload |
-| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency, R18 |
-| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | R18 bench mbist |
-| Scan chains | four, lengths within 5% | 1,831 to 1,832 flops; flush passes on the routed chip and track netlists | tests/scan_flush, R18 |
-| No test logic at macro pins | none | no scan or MBIST mux on any path to or from a macro pin | tests/macro_paths and tests/memory_paths, R18 |
-| Square core, utilization | 53% (52% to 54%) | 1,625.3 um core, 2,352 um die (5,531,904 um2); 52.9% on the routed databases | tests/utilization, R18 |
+| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.741 ns; chip +0.103 ns (func and mbist), shift +20.838 ns | R22 sign-off |
+| Hold and removal, every mode and corner | slack >= 0 | track +0.043 ns; chip +0.030 ns | R22 sign-off |
+| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | R22 bench workload |
+| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency, R22 |
+| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | R22 bench mbist |
+| Scan chains | four, lengths within 5% | 1,831 to 1,832 flops; flush passes on the routed chip and track netlists | tests/scan_flush, R22 |
+| No test logic at macro pins | none | no scan or MBIST mux on any path to or from a macro pin | tests/macro_paths R22, tests/memory_paths R18 |
+| Square core, utilization | 53% (52% to 54%) | 1,625.3 um core, 2,352 um die (5,531,904 um2); 52.9% on the routed databases | tests/utilization, R22 |
 | Radio port, chip's share | 35% of the sclk period (14.85 ns) | inputs 14.21 ns, outputs 10.44 ns at the slow corner | tests/budgets, R18 |
-| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R18 sign-off |
-| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.037%, chip 0.42% at 75.0 mW | R18 sign-off |
-| Current density | within the LEF's DC limits | worst ratio 0.270 (chip Metal1), track 0.092, supply pads 0.064 | tests/current_density, R18 |
-| DRC and LVS | clean | track and chip: 0 markers, LVS pass | R18 sign-off |
-| Mutants | at least 85% caught | track 26 of 30; chip 25 of 30 (open) | R18 sign-off, R19 |
-| Cell count | about 31,000 (estimate) | 43,757 (5 x 6,364 track + 11,937 chip logic cells) at TAPS 12 | R18 sign-off |
+| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R22 sign-off |
+| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.037%, chip 0.42% at 75.0 mW | R22 sign-off |
+| Current density | within the LEF's DC limits | worst ratio 0.270 (chip Metal1), track 0.092, supply pads 0.064 | tests/current_density, R22 |
+| DRC and LVS | clean | track and chip: 0 markers, LVS pass | R22 sign-off |
+| Mutants | at least 85% caught | track 26 of 30; chip 25 of 30 (open, `tool:`) | R22 sign-off |
+| Cell count | about 31,000 (estimate) | 43,757 (5 x 6,364 track + 11,937 chip logic cells) at TAPS 12 | R22 sign-off |
+
+## Release 1.1
+
+Release 1.1 is the commit that adds this section. Its figures are
+those of run R22, `make signoff` at commit 9451a00 in the clean clone of
+run R21, which had built both levels from commit 8864c49. The release
+commit differs from 9451a00 only in documents. The layout inputs did not change
+between the two commits, so R22 rebuilt no stage and reran both
+sign-offs and the own checks. R21 and R22 give R18's layout figures
+exactly (setup +0.103 ns, hold +0.030 ns, 5,531,904 um2, 75.0 mW, IR
+0.42%, no DRC marker, LVS pass). R22 gave the track SIGNOFF PASS and
+the chip SIGNOFF OPEN (29 passed; open: mutants, 25 of 30, and 19 of 20
+control mutants), and every own check passed. `signoff run --release`
+at 9451a00 on R21's databases (run R23) gave the track SIGNOFF PASS and
+the chip SIGNOFF FAIL (29 passed; failed: mutants), since the release
+bars allow nothing open.
+
+Changed since release 1.0:
+
+* tests/miter: miters of the clean and the mutated RTL for the
+  surviving mutants of both levels (all but the track's mutant 94), with a BMC trace search and a PDR
+  proof (`make miter`, `make miter-bad`), and the freq_disc clamp search
+  (`make freq-clamp`, `make freq-clamp-bad`) that had run outside the
+  repository.
+* The chip testbench's handshakes wait on one shared event and its pin
+  monitor checks at the rising edge, which cut the workload run from
+  15.5 G to 11.5 G instructions (runs/r20_mutant_answers.rst).
+  The radio model checks the start of each receive word. The mbist run
+  adds a third and a fourth MBIST, and the fourth catches the chip's
+  control survivor 100.
+* Design review section 4 answers every survivor of both levels.
+  Section 7.5 of the interface specification states that the host holds
+  `host_rxd` at 0x0 from a reset until READY.
+* Sign-off's `patience` is left unset, since at 15 it did not lengthen
+  the mutant proofs (run R20).
 
 ## Release 1.0
 
@@ -76,30 +120,35 @@ committed.
 
 Open in this release:
 
-* Chip mutants: 25 of 30 caught, 26 needed. No survivor can change a pin,
-  for the reasons and tests listed in signoff/pending; the bench runs
-  overload and restart, added for them, catch none of the five.
+* Chip mutants: 25 of 30 caught, 26 needed (signoff/pending, `tool:`).
+  Sign-off's proofs run under a fixed CPU limit of 20 s, and without it
+  they decided only survivor 10 (not equal, at a macro pin) in 25
+  minutes. The own miters prove survivors 7 and 19 equal. Survivors 0,
+  10 and 27 differ only for inputs that the chip never drives, but no
+  proof under those rules finished in 600 s, and `make miter` fails
+  while a check is undecided.
+* The track's seven survivors (26 of 30 caught, which passes) are open
+  too. Its mutant 96 has the same early reset release as the chip's
+  mutant 0, and BMC found no difference for the others to depth 10 to
+  15. Mutant 94 has no miter.
 * Shift-mode hold repair puts three to five delay cells on every radio
   input, since sign-off's shift constraints let the tester change an
   input at the clock edge (design review R3-4). The chip's part of the
   radio input path is 14.21 ns of its 14.85 ns.
 * The track's Liberty views carry the track's nominal wire delays at all
-  three corners; sign-off's own extraction of each corner is in the
-  hand-off as SPEF.
+  three corners. Sign-off's own extraction of each corner is in the
+  hand-off as SPEF, and flat timing from those parasitics agrees with
+  sign-off.
 * The cell count is about 43,800 against the planned 31,000, with TAPS at
   its smallest value of 12 (design review DR-11, run record R2).
 * No ATPG pattern set is generated; the scan chains are checked by a
   flush test.
-* The seven bench runs take 33 to 40 s together on the RTL, depending on
-  the machine's load, close to the bench's time limit in sign-off. They
-  passed in R19 and in CI.
-
-Closed for this release: the chip redrawn to its locked 53% outline
-(design review R3-1), the SRAM clock pins taken from the top of the tree
-(R3-2: no hold buffers on the center SRAMs' inputs before repair), flat
-timing from each level's per-corner parasitics (R3-3), the overload rule
-and its bench run (R3-5), the hand-off views, the package pin list, the
-test notes and the memory-path, budget and cell tables in doc/plan.rst.
+* The seven bench runs take 25 to 35 s together on the RTL, above the 25
+  s sought beside a four-thread flow and within sign-off's 40 s: 27.5 s
+  beside the track's four-thread detailed route, 26.0 s in R22 and 34.9 s
+  on the idle machine, whose speed varied by half between runs of the
+  same code. The bench's own code is about 4% of a run, and the rest is
+  the RTL's air traffic, whose length the frame rules fix.
 
 ## RTL freeze
 
@@ -137,6 +186,8 @@ levels, and the floorplan and scan-target check. Other targets:
 | `make handoff` | the hand-off views of both levels into build/handoff, with a manifest |
 | `make pad-list` | the package pin list, doc/pads.rst, from the routed chip |
 | `make memory-paths`, `make budgets`, `make cells-by-unit` | the memory-path, budget and cell tables of doc/plan.rst |
+| `make miter`, `make miter-bad` | miters of the surviving mutants (tests/miter), and the same on a mutant that the bench catches |
+| `make freq-clamp`, `make freq-clamp-bad` | whether freq_disc can reach its clamps, and the same with the clamp lowered to 200 |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
 
