@@ -53,7 +53,7 @@ equal those of run R18. The RTL is frozen at commit 718ebe1.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section. Its figures are
+Release 1.1 is commit ce59dd0. Its figures are
 those of run R22, `make signoff` at commit 9451a00 in the clean clone of
 run R21, which had built both levels from commit 8864c49. The release
 commit differs from 9451a00 only in documents. The layout inputs did not change
