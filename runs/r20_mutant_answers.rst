@@ -94,7 +94,7 @@ load of 10 to 12. Callgrind showed that every ``wait (expr)`` resumed its
 process at each scheduler pass, three to five times a ``clk`` cycle, and
 that every distinct event control added a scheduler visit. The waits now
 loop on one shared handshake counter, and the pin monitor checks at the
-rising edge. The workload run fell from 15.5 G to 11.9 G instructions.
+rising edge. The workload run fell from 15.5 G to 11.5 G instructions.
 The resets run does its test-mode pulse and its mid-frame chip reset one
 cycle earlier, so it runs 366,716 cycles instead of 518,071. It drops
 one cycle of ordinary uplinks and their acknowledgements, which the
