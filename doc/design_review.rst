@@ -420,7 +420,9 @@ no difference up to the depth given.
      - Open.
    * - track 94 (control)
      - Bit 3 of the ``bits_left`` value in ``frame_tx`` inverted.
-     - No miter was built.
+     - BMC to depth 14, PDR undecided (600 s). The patch reads the
+       change as bits_left loaded with its next value, bit 3 inverted,
+       when a payload word is requested.
      - Open.
    * - track 96 (control)
      - ``cfg_reset_q`` never reset.

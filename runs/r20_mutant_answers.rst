@@ -79,7 +79,7 @@ chip 100     8-word model shows the collar running on (depth 169)
 track 96     trace at depth 5, as chip 0
 track 22,    BMC to depth 10 to 15
 23, 30, 31,
-91
+91, 94
 ===========  ===================================================
 
 tests/miter/README.rst gives the environment, the models and the

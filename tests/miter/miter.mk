@@ -9,7 +9,7 @@ MITER_JOBS      ?= 4
 
 MITER_CHIP      := chip_27 chip_0 chip_10 chip_10_buffer chip_7 chip_19 chip_91 chip_100 \
                    chip_100_narrow
-MITER_TRACK     := track_22 track_23 track_30 track_31 track_91 track_96
+MITER_TRACK     := track_22 track_23 track_30 track_31 track_91 track_94 track_96
 MITER_ALL       := $(MITER_CHIP) $(MITER_TRACK)
 
 .PHONY: miter miter-bad miter-table freq-clamp freq-clamp-bad $(addprefix miter-,$(subst _,-,$(MITER_ALL)))

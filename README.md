@@ -130,7 +130,7 @@ Open in this release:
 * The track's seven survivors (26 of 30 caught, which passes) are open
   too. Its mutant 96 has the same early reset release as the chip's
   mutant 0, and BMC found no difference for the others to depth 10 to
-  15. Mutant 94 has no miter.
+  15. The miter of track mutant 94 was added after release 1.1.
 * Shift-mode hold repair puts three to five delay cells on every radio
   input, since sign-off's shift constraints let the tester change an
   input at the clock edge (design review R3-4). The chip's part of the
