@@ -16,6 +16,7 @@ include flow/pad_list.mk
 include tests/memory_paths/memory_paths.mk
 include tests/budgets/budgets.mk
 include tests/miter/miter.mk
+include tests/radio_inputs/radio_inputs.mk
 
 # ==========================================================================
 # Simulation
@@ -67,7 +68,7 @@ check-floorplan: track-place
 
 OWN_CHECKS := reset-x hop-latency utilization check-macro-paths \
               check-floorplan-track check-floorplan-chip \
-              scan-flush flat-timing current-density clock-skew
+              scan-flush flat-timing current-density clock-skew radio-inputs
 
 .PHONY: own-checks
 own-checks:

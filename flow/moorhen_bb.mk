@@ -33,7 +33,11 @@ TRACK_AREA_SOURCE  = $(if $(wildcard $(TRACK_AREA_REPORT)),$(TRACK_AREA_REPORT),
 CHIP_DESIGN ?= design.json
 CHIP_RTL     = $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("$(CHIP_DESIGN)"))["files"]))')
 
-CHIP_SDC := $(wildcard constraints/moorhen_bb/*.sdc)
+# Each stage's stamp names the constraint files that its scripts read: only
+# cts_shift.tcl reads the shift constraints, every other stage the functional
+# ones
+CHIP_SDC       := constraints/moorhen_bb/common.sdc constraints/moorhen_bb/func.sdc
+CHIP_SDC_SHIFT := constraints/moorhen_bb/shift.sdc
 
 export CHIP_BUILD TRACK_LEF TRACK_LIB_SLOW TRACK_LIB_FAST TRACK_LIB_TYP TRACK_CELL_AREA TRACK_AREA_SOURCE
 
@@ -114,8 +118,8 @@ $(CHIP_BUILD)/place.odb: $(CHIP_BUILD)/place.stamp
 chip-cts: $(CHIP_BUILD)/cts.odb
 
 $(CHIP_BUILD)/cts.stamp: $(CHIP_BUILD)/place.odb chip-force
-	$(call chip_stamp,$(CHIP_BUILD)/place.odb $(CHIP_COMMON) $(CHIP_TRACK) $(CHIP_SDC) $(CHIP_FLOW)/cts.tcl \
-	  $(CHIP_FLOW)/cts_shift.tcl,)
+	$(call chip_stamp,$(CHIP_BUILD)/place.odb $(CHIP_COMMON) $(CHIP_TRACK) $(CHIP_SDC) $(CHIP_SDC_SHIFT) \
+	  $(CHIP_FLOW)/cts.tcl $(CHIP_FLOW)/cts_shift.tcl,)
 
 $(CHIP_BUILD)/cts.odb: $(CHIP_BUILD)/cts.stamp
 	$(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/cts.tcl,cts)
@@ -142,7 +146,7 @@ $(CHIP_BUILD)/chip_congestion.png: $(CHIP_BUILD)/congestion.stamp
 	@grep "^congestion:" $(CHIP_BUILD)/congestion.log
 
 $(CHIP_BUILD)/route.stamp: $(CHIP_BUILD)/route_global.odb chip-force
-	$(call chip_stamp,$(CHIP_BUILD)/route_global.odb $(CHIP_COMMON) $(CHIP_FLOW)/route.tcl $(CHIP_FLOW)/reroute.tcl,$(CHIP_ROUTE_THREADS))
+	$(call chip_stamp,$(CHIP_BUILD)/route_global.odb $(CHIP_COMMON) $(CHIP_SDC) $(CHIP_FLOW)/route.tcl $(CHIP_FLOW)/reroute.tcl,$(CHIP_ROUTE_THREADS))
 
 $(CHIP_BUILD)/route.odb: $(CHIP_BUILD)/route.stamp
 	ROUTE_THREADS=$(CHIP_ROUTE_THREADS) $(call chip_run,$(CHIP_OPENROAD) $(CHIP_FLOW)/route.tcl,route)

@@ -103,11 +103,12 @@ modes = ["func", "mbist"]
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
-# Scan shift at 25 MHz: a quarter of the period each way at the tester
+# Scan shift at 25 MHz: the tester changes every input 5 to 10 ns after
+# the rising edge of clk at its pin, and strobes outputs in the last 10 ns
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 25.0]
+input_pct = [12.5, 25.0]
 output_pct = [0.0, 25.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000

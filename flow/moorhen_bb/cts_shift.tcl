@@ -21,21 +21,27 @@ chip_keep_nets
 # Hold and removal in shift mode
 # ==========================================================================
 
-# The tester drives the inputs with no hold allowance at the pins, while clk
-# reaches the flops 1.7 to 2.3 ns later (run R8: hold -1.714 ns at
-# rf2_rxd[3], removal -2.304 ns at rst_n). scan_en stays free, so that shift
-# and capture paths are both repaired. The session holds only the shift
-# constraints: in the functional modes scan_en is constant and rst_n is an
-# asynchronous reset, and the later repairs at global route see the rest.
-# The margin covers the clock's growth from placement estimates to
-# extracted wires.
+# The tester changes the inputs 5 to 10 ns after the clk edge at its pins
+# (shift.sdc), and clk reaches the flops 1.7 to 2.3 ns after that edge, so
+# the inputs' hold and removal checks are expected to need no delay cells
+# here; the trunk chains and the repair below remain for any that do. Until
+# release 1.1 the tester could change an input at the edge itself (run R8:
+# hold -1.714 ns at rf2_rxd[3], removal -2.304 ns at rst_n), and this stage
+# put 3 delay cells on the scan_en trunk, 6 on the rst_n trunk and 102 on
+# the radio inputs, three to seven each (run R21, make radio-inputs). scan_en
+# stays free, so that shift and capture paths are both repaired. The
+# session holds only the shift constraints: in the functional modes scan_en
+# is constant and rst_n is an asynchronous reset, and the later repairs at
+# global route see the rest. The margin covers the clock's growth from
+# placement estimates to extracted wires.
 set hold_margin 0.25
 
 # Delay chains on the scan_en and rst_n trunks
 # Each reaches every flop, and repair per endpoint put 2,837 buffers on
-# their branches. A chain of delay cells where the pad's net enters the core
-# serves every endpoint at once. Cells are added one at a time until the
-# trunk's endpoints meet hold with the margin at both corners.
+# their branches (run R8). Should a trunk miss hold, a chain of delay cells
+# where the pad's net enters the core serves every endpoint at once. Cells
+# are added one at a time until the trunk's endpoints meet hold with the
+# margin at both corners; with the tester's 5 ns none is expected.
 proc shift_worst_slack {pins} {
   set worst 1.0e9
   foreach pin $pins {

@@ -188,6 +188,7 @@ levels, and the floorplan and scan-target check. Other targets:
 | `make memory-paths`, `make budgets`, `make cells-by-unit` | the memory-path, budget and cell tables of doc/plan.rst |
 | `make miter`, `make miter-bad` | miters of the surviving mutants (tests/miter), and the same on a mutant that the bench catches |
 | `make freq-clamp`, `make freq-clamp-bad` | whether freq_disc can reach its clamps, and the same with the clamp lowered to 200 |
+| `make radio-inputs`, `make radio-inputs-bad` | buffers and delay cells on each radio input path of both levels, dated by stage; fails on a cell from the chip's shift-only hold repair, and the same on a copy with one such cell put on `rf2_rxd[3]` |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
 
