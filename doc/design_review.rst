@@ -280,18 +280,24 @@ their fixes are these.
        on any driver without parasitics. See tests/flat_timing.
      - ``make flat-timing`` and ``make flat-timing-bad``.
    * - R3-4
-     - Shift-mode hold repair put 3 to 5 delay cells on every radio input
-       (run R15), because sign-off's shift constraints let the tester
-       change an input at the clock edge and each radio input is also a
-       chain or capture input. The radio input's pad and route took 6.16
-       ns at the slow corner, and the chip's part of the radio input path
-       14.18 ns of its 14.85 ns.
+     - Shift-mode hold repair put 3 to 7 delay cells on every radio input
+       (102 in all, run R21; 3 to 5 were counted in run R15), because
+       sign-off's shift constraints let the tester change an input at the
+       clock edge and each radio input is also a chain or capture input.
+       The radio input's pad and route took 6.16 ns at the slow corner,
+       and the chip's part of the radio input path 14.21 ns of its
+       14.85 ns (run R18).
      - minor
-     - None in this release. A tester window of 5 to 10 ns after the edge
-       removed the cells (run R17), but sign-off requires a minimum input
-       delay of at most 0 ns at the pins. The budget is met with the
-       cells in place.
-     - tests/budgets on the signed-off run (chip's part of the radio
+     - Fixed in release 1.2. The specification's shift entry now lets the
+       tester change every input 5 to 10 ns after the clock edge at its
+       pin, and constraints/moorhen_bb/shift.sdc states that window. The
+       shift-mode repair (flow/moorhen_bb/cts_shift.tcl) then puts no cell
+       on a radio input and none on the ``scan_en`` and ``rst_n``
+       trunks; it puts 5 hold cells elsewhere, against 128 before
+       (run R25).
+     - ``make radio-inputs`` on the signed-off run (R25: no cell on any of
+       the 20 radio inputs, and ``make radio-inputs-bad`` fails on a copy
+       with one), and tests/budgets on that run (chip's part of the radio
        input path against 14.85 ns).
    * - R3-5
      - The chip's mutant score rested on the claim that the +511 clamp of
