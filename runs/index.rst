@@ -248,16 +248,81 @@ slow and fast corners. Area is the standard-cell area of the level.
      - n/a
      - n/a
      - n/a
+   * - R24
+     - chip
+     - placement to GDS at 29b3ddd's shift window in a copy of R21's
+       build, flow reports only: equal to R25
+     - +0.361
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 288,020
+   * - R25
+     - both
+     - make signoff in a clean clone at 29b3ddd: track PASS, chip FAIL
+       (record: the figures moved; mutants open), own checks pass, no
+       cell on a radio input
+     - +0.361
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 288,020
+   * - R26
+     - both
+     - mutants only, with ``patience = 15``: proofs keep their 20 s CPU
+       limit, same survivors (chip 25 of 30)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R27
+     - both
+     - make signoff-record in R25's clone: track PASS, chip OPEN
+       (mutants), runs/signoff.csv renewed
+     - +0.361
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 288,020
+   * - R28
+     - both
+     - make signoff in a clean clone at 7960652 on a new machine: track
+       PASS, chip OPEN (mutants 25 of 30), record passes, own checks
+       pass, figures equal to R25's; make handoff
+     - +0.361
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 288,020
+   * - R29
+     - both
+     - signoff run --release at 7960652 on R28's databases: track
+       PASS, chip FAIL (29 passed; failed: mutants)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Release 1.0 is commit ea4a7ee, with the layout of R18 and the bench of
 R19. Release 1.1 has the layout of R21 and the sign-off of R22 and R23.
+Release 1.2 has the layout and sign-off of R28 (which equal R25's) and
+the release run R29.
 
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
 maximum RC. The records of the individual runs follow in this folder: r1_chip_standin.rst,
 r2_track_place.rst, r4_track_signoff.rst (R3, R4, R6), r5_chip_route.rst,
 r8_chip_signoff.rst (R7, R8), r9_track_signoff.rst (R9, R12),
 r10_chip_signoff.rst (R10), r13_chip_signoff.rst (R11, R13, R14) and
-r15_chip_outline.rst (R15 to R19) and r20_mutant_answers.rst (R20 to
-R23). The file
+r15_chip_outline.rst (R15 to R19), r20_mutant_answers.rst (R20 to
+R23) and r24_shift_window.rst (R24 to R29), with the hand-off manifest
+of R28 in r28_manifest.txt. The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.

@@ -10,15 +10,15 @@ slot buffers and two process images that the host reads and writes over a
 SRAMs, memory BIST and four scan chains. The radio track is a hardened
 partition placed five times.
 
-![Merged GDS of the chip without fill (run R18): pad ring, seal ring, the five tracks' cells and slot buffers, the three center SRAMs and the chip logic between them](runs/chip_gds.png)
+![Merged GDS of the chip without fill (run R25, whose layout R28 rebuilt unchanged): pad ring, seal ring, the five tracks' cells and slot buffers, the three center SRAMs and the chip logic between them](runs/chip_gds.png)
 
-**Release 1.1 is not signed off at the chip level.** The track signs off
-(SIGNOFF PASS in runs R21 and R22, and in the release run R23). The
+**Release 1.2 is not signed off at the chip level.** The track signs off
+(SIGNOFF PASS in runs R25 and R28, and in the release run R29). The
 chip passes every check of
 sign-off but one: the mutant score, 25 of 30 caught where 26 are needed.
 The item stands open in signoff/pending under a `tool:` reason. Sign-off
 proves each mutant under a CPU limit of 20 s that its `patience` setting
-does not raise (run R20), so none of the chip's survivors is decided
+does not raise (runs R20 and R26), so none of the chip's survivors is decided
 there. The project's own miters (`make miter`, tests/miter) stand in for
 that proof. They prove two of the five survivors equal and find no
 difference for the other three within what the chip drives, and no
@@ -28,28 +28,74 @@ passes.
 ## Targets and results
 
 Each figure names the run that produced it (runs/index.rst and the run
-records in runs/). Run R21 built both levels from a clean clone of the
-repository at commit 8864c49, and R22 is `make signoff` in that clone at
-commit 9451a00, the sign-off commit of release 1.1. Its layout figures
-equal those of run R18. The RTL is frozen at commit 718ebe1.
+records in runs/). Run R28 built both levels from a clean clone of the
+repository at commit 7960652 and signed them off; its layout figures
+equal those of R25, the first run with the shift tester window of
+release 1.2 (runs/r24_shift_window.rst). The RTL is frozen at commit
+718ebe1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.741 ns; chip +0.103 ns (func and mbist), shift +20.838 ns | R22 sign-off |
-| Hold and removal, every mode and corner | slack >= 0 | track +0.043 ns; chip +0.030 ns | R22 sign-off |
-| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | R22 bench workload |
-| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency, R22 |
-| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | R22 bench mbist |
-| Scan chains | four, lengths within 5% | 1,831 to 1,832 flops; flush passes on the routed chip and track netlists | tests/scan_flush, R22 |
-| No test logic at macro pins | none | no scan or MBIST mux on any path to or from a macro pin | tests/macro_paths R22, tests/memory_paths R18 |
-| Square core, utilization | 53% (52% to 54%) | 1,625.3 um core, 2,352 um die (5,531,904 um2); 52.9% on the routed databases | tests/utilization, R22 |
-| Radio port, chip's share | 35% of the sclk period (14.85 ns) | inputs 14.21 ns, outputs 10.44 ns at the slow corner | tests/budgets, R18 |
-| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R22 sign-off |
-| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.037%, chip 0.42% at 75.0 mW | R22 sign-off |
-| Current density | within the LEF's DC limits | worst ratio 0.270 (chip Metal1), track 0.092, supply pads 0.064 | tests/current_density, R22 |
-| DRC and LVS | clean | track and chip: 0 markers, LVS pass | R22 sign-off |
-| Mutants | at least 85% caught | track 26 of 30; chip 25 of 30 (open, `tool:`) | R22 sign-off |
-| Cell count | about 31,000 (estimate) | 43,757 (5 x 6,364 track + 11,937 chip logic cells) at TAPS 12 | R22 sign-off |
+| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.741 ns; chip +0.361 ns (func and mbist), shift +20.854 ns | R28 sign-off |
+| Hold and removal, every mode and corner | slack >= 0 | track +0.043 ns; chip +0.017 ns (shift, fast) | R28 sign-off |
+| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | R28 bench workload |
+| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency, R28 |
+| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | R28 bench mbist |
+| Scan chains | four, lengths within 5% | 1,831 to 1,832 flops; flush passes on the routed chip and track netlists | tests/scan_flush, R28 |
+| No test logic at macro pins | none | no scan or MBIST mux on any path to or from a macro pin | tests/macro_paths R28, tests/memory_paths R18 |
+| Square core, utilization | 53% (52% to 54%) | 1,625.3 um core, 2,352 um die (5,531,904 um2); 52.9% on the routed databases | tests/utilization, R28 |
+| Radio port, chip's share | 35% of the sclk period (14.85 ns) | inputs 9.36 ns, outputs 10.35 ns at the slow corner; no delay cell on a radio input | tests/budgets and tests/radio_inputs, R28 |
+| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R28 sign-off |
+| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.037%, chip 0.42% at 75.0 mW | R28 sign-off |
+| Current density | within the LEF's DC limits | worst ratio 0.272 (chip Metal1), track 0.092, supply pads 0.064 | tests/current_density, R28 |
+| DRC and LVS | clean | track and chip: 0 markers, LVS pass | R28 sign-off |
+| Mutants | at least 85% caught | track 26 of 30; chip 25 of 30 (open, `tool:`) | R28 sign-off |
+| Cell count | about 31,000 (estimate) | 43,757 (5 x 6,364 track + 11,937 chip logic cells) at TAPS 12 | R28 sign-off |
+
+## Release 1.2
+
+Release 1.2 is the commit that first names itself here as the release
+commit; its figures are those of run R28, `make signoff` in a clean
+clone at commit 7960652, which rebuilt both levels from empty build
+folders. The release commit differs from 7960652 only in documents and
+the run records. R28 gave the track SIGNOFF PASS (28 passed) and the
+chip SIGNOFF OPEN (29 passed; open: mutants, 25 of 30, and 19 of 20
+control mutants); the record check passed at both levels against
+runs/signoff.csv, which `make signoff-record` had renewed in run R27 on
+the layout of R25, and every own check passed. `signoff run --release`
+on R28's databases (run R29) gave the track SIGNOFF PASS and the chip
+SIGNOFF FAIL (29 passed; failed: mutants). `make handoff` on R28's
+databases wrote 25 views and the manifest (runs/r28_manifest.txt).
+
+Changed since release 1.1 (runs/r24_shift_window.rst):
+
+* The shift constraints take the specification's new tester window:
+  every input changes 5 to 10 ns after the `clk` edge at its pin
+  (`input_pct = [12.5, 25.0]` in the locked chip limits), and outputs
+  are strobed in the last 10 ns as before. Doc/test_notes.rst section
+  2.1 and the plan's shift pin budget (section 6.2) state it.
+* The shift-mode hold repair no longer puts delay cells on the radio
+  inputs: 102 cells (three to seven an input) and 9 on the `scan_en`
+  and `rst_n` trunks in R21, none in R28. The chip's part of the radio
+  input path fell from 14.21 to 9.36 ns of its 14.85 ns at the slow
+  corner, and the outputs from 10.44 to 10.35 ns (tests/budgets). The
+  track's own hold repair had put no cell on its radio inputs in any
+  mode, so nothing was removed there. Design review R3-4 is fixed.
+* Chip setup +0.103 to +0.361 ns; hold +0.030 to +0.017 ns (shift, fast
+  corner, a Q-to-D path in the host receive FIFO's pointer
+  synchronizer, whose launch clock arrives 19 ps earlier through the
+  `hclk_rx` test mux now that the clock trunk carries less load); chip
+  cell area 290,219 to 288,020 um2; utilization 52.9%, IR drop 0.42%,
+  DRC and LVS clean, chains and flush unchanged; current density
+  0.270 to 0.272.
+* New check `make radio-inputs` (and `make radio-inputs-bad`): the
+  cells on each radio input path at both levels, dated by stage.
+* The chip's stage stamps name only the constraint files that each
+  stage reads, so a change to the shift constraints reruns from the tree
+  stage.
+
+Still open: the items under Status below; none was closed by this
+release apart from the radio-input delay cells.
 
 ## Release 1.1
 
@@ -131,10 +177,6 @@ Open in this release:
   too. Its mutant 96 has the same early reset release as the chip's
   mutant 0, and BMC found no difference for the others to depth 10 to
   15. The miter of track mutant 94 was added after release 1.1.
-* Shift-mode hold repair puts three to five delay cells on every radio
-  input, since sign-off's shift constraints let the tester change an
-  input at the clock edge (design review R3-4). The chip's part of the
-  radio input path is 14.21 ns of its 14.85 ns.
 * The track's Liberty views carry the track's nominal wire delays at all
   three corners. Sign-off's own extraction of each corner is in the
   hand-off as SPEF, and flat timing from those parasitics agrees with
