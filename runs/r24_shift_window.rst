@@ -247,6 +247,9 @@ MANIFEST (a copy is runs/r28_manifest.txt, written by
 flow/handoff/manifest.py), with the commit 7960652 and the verdicts
 track PASS, moorhen_bb OPEN, in about 2 minutes beside the release runs.
 
+``.ci/run`` (``make ci``) in a fresh clone of commit 2d35b54 with an
+empty HOME exited 0.
+
 7 Not checked
 =============
 

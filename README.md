@@ -54,8 +54,7 @@ release 1.2 (runs/r24_shift_window.rst). The RTL is frozen at commit
 
 ## Release 1.2
 
-Release 1.2 is the commit that first names itself here as the release
-commit; its figures are those of run R28, `make signoff` in a clean
+Release 1.2 is commit 2d35b54. Its figures are those of run R28, `make signoff` in a clean
 clone at commit 7960652, which rebuilt both levels from empty build
 folders. The release commit differs from 7960652 only in documents and
 the run records. R28 gave the track SIGNOFF PASS (28 passed) and the
@@ -65,7 +64,9 @@ runs/signoff.csv, which `make signoff-record` had renewed in run R27 on
 the layout of R25, and every own check passed. `signoff run --release`
 on R28's databases (run R29) gave the track SIGNOFF PASS and the chip
 SIGNOFF FAIL (29 passed; failed: mutants). `make handoff` on R28's
-databases wrote 25 views and the manifest (runs/r28_manifest.txt).
+databases wrote 25 views and the manifest (runs/r28_manifest.txt). CI
+(`.ci/run`, which runs `make ci`) passed in a fresh clone of 2d35b54
+with an empty HOME.
 
 Changed since release 1.1 (runs/r24_shift_window.rst):
 
