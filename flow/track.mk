@@ -151,18 +151,48 @@ $(TRACK_BUILD)/track_routed.png: $(TRACK_BUILD)/routed_picture.stamp
 # Abstract for the chip level
 # ==========================================================================
 
-# The views come from the routed database, with its parasitics. Each timing
-# view is written in a session with its corner alone: with several corners
-# loaded, every view would get the slow clock-to-output.
+# The views come from the routed database. Each timing view is written in a
+# session with its corner alone, from the parasitics of that corner as
+# sign-off extracts them (extract.tcl): with several corners loaded, every
+# view would get the slow clock-to-output, and with one set of parasitics
+# every view would carry the nominal wires. A placed database (CI's early
+# run) has no parasitics, and its views take estimates.
 TRACK_VIEW_ODB ?= $(TRACK_BUILD)/final.odb
+TRACK_VIEW_SPEF = $(if $(filter $(TRACK_BUILD)/final.odb,$(TRACK_VIEW_ODB)),$(TRACK_BUILD)/final_%.spef)
+
+# Kept between runs, so that an unchanged corner is not written again
+.PRECIOUS: $(TRACK_BUILD)/extract_%.stamp $(TRACK_BUILD)/final_%.spef $(TRACK_BUILD)/abstract_%.stamp
+
+$(TRACK_BUILD)/extract_%.stamp: $(TRACK_BUILD)/final.odb flow/track/extract.tcl flow/common/extraction.tcl FORCE
+	$(track_stamp)
+
+$(TRACK_BUILD)/final_%.spef: $(TRACK_BUILD)/extract_%.stamp
+	$(call track_run,extract_$*,openroad -no_init -threads $(TRACK_THREADS) -exit flow/track/extract.tcl,$*)
 
 $(TRACK_BUILD)/abstract.stamp: $(TRACK_VIEW_ODB) flow/track/abstract.tcl $(TRACK_COMMON) $(TRACK_VIEW_SDC) FORCE
+	$(track_stamp)
+
+$(TRACK_BUILD)/abstract_%.stamp: $(TRACK_VIEW_ODB) $(TRACK_VIEW_SPEF) flow/track/abstract.tcl $(TRACK_COMMON) \
+                                 $(TRACK_VIEW_SDC) FORCE
 	$(track_stamp)
 
 $(TRACK_BUILD)/track.lef: $(TRACK_BUILD)/abstract.stamp
 	$(call track_run,abstract_lef,openroad -no_init -threads $(TRACK_THREADS) -exit flow/track/abstract.tcl,lef)
 
-$(TRACK_BUILD)/track_%.lib: $(TRACK_BUILD)/abstract.stamp
+$(TRACK_BUILD)/track_%.lib: $(TRACK_BUILD)/abstract_%.stamp
 	$(call track_run,abstract_$*,openroad -no_init -threads $(TRACK_THREADS) -exit flow/track/abstract.tcl,$*)
+
+# Total net capacitance of the parasitics that each view was written from,
+# beside sign-off's of the same corner (after the track's sign-off run)
+TRACK_SIGNOFF_RC ?= build/signoff/track/parasitics
+TRACK_SIGNOFF_CORNER_slow := slow_1p08V_125C
+TRACK_SIGNOFF_CORNER_typ  := typ_1p20V_25C
+TRACK_SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
+.PHONY: track-view-rc
+track-view-rc: $(foreach corner,$(TRACK_CORNERS),$(TRACK_BUILD)/final_$(corner).spef)
+	$(TRACK_PYTHON) flow/track/view_rc.py \
+	  $(foreach corner,$(TRACK_CORNERS),--corner $(corner) $(TRACK_BUILD)/final_$(corner).spef \
+	    $(TRACK_SIGNOFF_RC)/$(TRACK_SIGNOFF_CORNER_$(corner)).spef) --out $(TRACK_BUILD)/view_rc.rpt
 
 FORCE:

@@ -28,10 +28,10 @@ chip_keep_nets
 
 # Estimates at global route read the slot scheduler's long nets up to
 # 0.5 ns faster than extraction does, so the last misses are repaired on
-# extracted wires (extract.tcl), nominal at the fast corner and maximum RC
-# at the slow one.
+# extracted wires (extract.tcl), minimum RC at the fast corner and maximum
+# RC at the slow one, as sign-off extracts them.
 read_spef -corner slow $build/${eco_in}_slow.spef
-read_spef -corner fast $build/${eco_in}_nominal.spef
+read_spef -corner fast $build/${eco_in}_fast.spef
 
 chip_report_slack $build/${eco_out}_before.rpt
 report_check_types -max_slew -max_capacitance -violators > $build/${eco_out}_before_drv.rpt

@@ -7,19 +7,21 @@
 source flow/moorhen_bb/rc.tcl
 
 set build     $::env(CHIP_BUILD)
-set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set stage     $::env(EXTRACT_STAGE)
 
 set_thread_count $::env(THREADS)
 read_db $build/$stage.odb
 
-# Each via cut gets the technology LEF's resistance, and the slow corner
-# 12% more capacitance, as in sign-off's extraction
-dict for {via ohms} $chip_cut_resistance {
-  [[ord::get_db_tech] findLayer $via] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+# Each via cut gets the technology LEF's resistance; the slow corner has
+# 12% more capacitance (maximum RC) and the fast corner 12% less (minimum
+# RC), as in sign-off's extraction (flow/common/extraction.tcl). The
+# capacitance is scaled in place, so the fast factor is taken against the
+# slow one.
+extraction_run typ
 write_spef $build/${stage}_nominal.spef
-adjust_rc -cc_factor $chip_slow_capacitance -gndc_factor $chip_slow_capacitance
+set slow_scale [dict get $extraction_capacitance_scale slow]
+set fast_scale [dict get $extraction_capacitance_scale fast]
+adjust_rc -cc_factor $slow_scale -gndc_factor $slow_scale
 write_spef $build/${stage}_slow.spef
+adjust_rc -cc_factor [expr {$fast_scale / $slow_scale}] -gndc_factor [expr {$fast_scale / $slow_scale}]
+write_spef $build/${stage}_fast.spef

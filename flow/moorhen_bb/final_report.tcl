@@ -14,11 +14,7 @@ read_db $build/final.odb
 chip_read_libs [list $corner]
 set ::clock_tree_built 1
 read_sdc constraints/moorhen_bb/func.sdc
-if {$corner eq "slow"} {
-  read_spef $build/final_slow.spef
-} else {
-  read_spef $build/final_nominal.spef
-}
+read_spef $build/final_$corner.spef
 
 set report [open $build/final.rpt a]
 puts $report [format "%-8s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  TNS %10.3f ns" $corner \

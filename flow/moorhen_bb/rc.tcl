@@ -10,8 +10,10 @@
 # The platform correlated its layer values with its own via resistance, and
 # estimates with the cut resistance in their place read 3.2 ns short of the
 # extraction, so that stays for extraction alone.
-set chip_cut_resistance   {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
-set chip_slow_capacitance 1.12
+# The values are those of extraction.tcl, which both levels share.
+source flow/common/extraction.tcl
+set chip_cut_resistance   $extraction_cut_resistance
+set chip_slow_capacitance [dict get $extraction_capacitance_scale slow]
 
 # Estimates: scaled wire capacitance at the slow corner
 proc chip_match_estimates {} {

@@ -20,17 +20,24 @@ if {$view eq "lef"} {
 # Timing view, one corner alone
 # The chip applies its own derates to the view's arcs, so they are left out
 # here, and so are the chip-side driver and load (see ports.sdc). A routed
-# database comes with its extracted parasitics and its built clock tree,
-# whose latency the arcs then carry.
+# database comes with its built clock tree, whose latency the arcs then
+# carry, and with the parasitics of the view's own corner (extract.tcl):
+# maximum RC in the slow view, nominal in typ and minimum RC in fast, as
+# sign-off extracts each corner. A placed database (CI's early run) has
+# neither, and its view takes estimates.
 } else {
   set track_timing_view 1
-  set spef [file rootname $database].spef
-  set ::clock_tree_built [file exists $spef]
+  set spef [file rootname $database]_$view.spef
+  set ::clock_tree_built [string match *final.odb $database]
+  if {$::clock_tree_built && ![file exists $spef]} {
+    error "abstract: no parasitics $spef of corner $view for $database"
+  }
   flow_open_db $database RM_IHPSG13_1P_256x32_c2_bm_bist $view constraints/track/func.sdc
   unset_timing_derate
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
     read_spef $spef
+    report_parasitic_annotation
   } else {
     estimate_parasitics -placement
   }
