@@ -172,8 +172,8 @@ $(TRACK_BUILD)/final_%.spef: $(TRACK_BUILD)/extract_%.stamp
 $(TRACK_BUILD)/abstract.stamp: $(TRACK_VIEW_ODB) flow/track/abstract.tcl $(TRACK_COMMON) $(TRACK_VIEW_SDC) FORCE
 	$(track_stamp)
 
-$(TRACK_BUILD)/abstract_%.stamp: $(TRACK_VIEW_ODB) $(TRACK_VIEW_SPEF) flow/track/abstract.tcl $(TRACK_COMMON) \
-                                 $(TRACK_VIEW_SDC) FORCE
+$(TRACK_BUILD)/abstract_%.stamp: $(TRACK_VIEW_ODB) $(TRACK_VIEW_SPEF) flow/track/abstract.tcl flow/track/view_tables.py \
+                                 $(TRACK_COMMON) $(TRACK_VIEW_SDC) FORCE
 	$(track_stamp)
 
 $(TRACK_BUILD)/track.lef: $(TRACK_BUILD)/abstract.stamp
@@ -181,6 +181,7 @@ $(TRACK_BUILD)/track.lef: $(TRACK_BUILD)/abstract.stamp
 
 $(TRACK_BUILD)/track_%.lib: $(TRACK_BUILD)/abstract_%.stamp
 	$(call track_run,abstract_$*,openroad -no_init -threads $(TRACK_THREADS) -exit flow/track/abstract.tcl,$*)
+	$(call track_run,view_tables_$*,$(TRACK_PYTHON) flow/track/view_tables.py $(TRACK_BUILD)/view_$* $@)
 
 # Total net capacitance of the parasitics that each view was written from,
 # beside sign-off's of the same corner (after the track's sign-off run)

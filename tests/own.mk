@@ -44,6 +44,9 @@ OWN_FLAT_CHIP_SPEF_FAST  ?= $(OWN_SIGNOFF)/moorhen_bb/parasitics/fast_1p32V_m40C
 OWN_FLAT_TRACK_SPEF_SLOW ?= $(OWN_SIGNOFF)/track/parasitics/slow_1p08V_125C.spef
 OWN_FLAT_TRACK_SPEF_FAST ?= $(OWN_SIGNOFF)/track/parasitics/fast_1p32V_m40C.spef
 OWN_FLAT_REPORT          ?= $(OWN_SIGNOFF)/moorhen_bb/report.json
+# The track's views as sign-off reads them (signoff/moorhen_bb.toml, track_views)
+OWN_FLAT_TRACK_LIB_SLOW  ?= $(OWN_TRACK)/track_slow.lib
+OWN_FLAT_TRACK_LIB_FAST  ?= $(OWN_TRACK)/track_fast.lib
 
 # Scan ports and the pins held during shift
 OWN_TRACK_CHAINS := --chain 'scan_in[0]=scan_out[0]' --chain 'scan_in[1]=scan_out[1]'
@@ -58,7 +61,7 @@ own_run = @mkdir -p $(OWN_BUILD); $(2) > $(OWN_BUILD)/$(1).log 2>&1; status=$$?;
 own_bad = @mkdir -p $(OWN_BAD); if $(2) > $(OWN_BAD)/$(1).log 2>&1; then cat $(OWN_BAD)/$(1).log; \
   echo "$(1): the check passed on a damaged input"; exit 1; fi; grep -H '$(strip $(3))' $(OWN_BAD)/$(1).log
 
-.PHONY: scan-flush scan-flush-bad flat-timing flat-timing-bad current-density current-density-bad \
+.PHONY: scan-flush scan-flush-bad flat-timing flat-timing-bad flat-timing-bad-view current-density current-density-bad \
         clock-skew clock-skew-bad
 
 # ==========================================================================
@@ -93,6 +96,7 @@ flat-timing:
 	  --chip-netlist $(OWN_FLAT_CHIP_NETLIST) --track-netlist $(OWN_FLAT_TRACK_NETLIST) \
 	  --chip-spef-slow $(OWN_FLAT_CHIP_SPEF_SLOW) --chip-spef-fast $(OWN_FLAT_CHIP_SPEF_FAST) \
 	  --track-spef-slow $(OWN_FLAT_TRACK_SPEF_SLOW) --track-spef-fast $(OWN_FLAT_TRACK_SPEF_FAST) \
+	  --track-lib-slow $(OWN_FLAT_TRACK_LIB_SLOW) --track-lib-fast $(OWN_FLAT_TRACK_LIB_FAST) \
 	  --signoff-report $(OWN_FLAT_REPORT) --jobs $(OWN_THREADS) --out $(OWN_BUILD)/flat_timing)
 
 # Every single-drive buffer of the track replaced by a delay cell
@@ -103,8 +107,28 @@ flat-timing-bad:
 	  --chip-netlist $(OWN_FLAT_CHIP_NETLIST) --track-netlist $(OWN_BAD)/track_slow_buffers.v \
 	  --chip-spef-slow $(OWN_FLAT_CHIP_SPEF_SLOW) --chip-spef-fast $(OWN_FLAT_CHIP_SPEF_FAST) \
 	  --track-spef-slow $(OWN_FLAT_TRACK_SPEF_SLOW) --track-spef-fast $(OWN_FLAT_TRACK_SPEF_FAST) \
+	  --track-lib-slow $(OWN_FLAT_TRACK_LIB_SLOW) --track-lib-fast $(OWN_FLAT_TRACK_LIB_FAST) \
 	  --signoff-report $(OWN_FLAT_REPORT) --modes func --jobs $(OWN_THREADS) --out $(OWN_BAD)/flat_timing, \
 	  ^FAIL: negative slack: .*func slow setup)
+
+# The chip timed at the slow corner with a slow view written from the fast
+# corner's parasitics (minimum RC in place of maximum)
+flat-timing-bad-view:
+	@mkdir -p $(OWN_BAD)/view
+	cp $(OWN_TRACK)/final.odb $(OWN_BAD)/view/final.odb
+	cp $(OWN_TRACK)/final_fast.spef $(OWN_BAD)/view/final_slow.spef
+	TRACK_BUILD=$(OWN_BAD)/view TRACK_VIEW_ODB=$(OWN_BAD)/view/final.odb TRACK_VIEW=slow TRACK_THREADS=$(OWN_THREADS) \
+	  openroad -no_init -threads $(OWN_THREADS) -exit flow/track/abstract.tcl > $(OWN_BAD)/view/abstract_slow.log 2>&1 \
+	  || { tail -5 $(OWN_BAD)/view/abstract_slow.log; exit 1; }
+	$(OWN_PYTHON) flow/track/view_tables.py $(OWN_BAD)/view/view_slow $(OWN_BAD)/view/track_slow.lib
+	$(call own_bad,flat_timing_view,$(OWN_PYTHON) tests/flat_timing/flat_timing.py \
+	  --chip-netlist $(OWN_FLAT_CHIP_NETLIST) --track-netlist $(OWN_FLAT_TRACK_NETLIST) \
+	  --chip-spef-slow $(OWN_FLAT_CHIP_SPEF_SLOW) --chip-spef-fast $(OWN_FLAT_CHIP_SPEF_FAST) \
+	  --track-spef-slow $(OWN_FLAT_TRACK_SPEF_SLOW) --track-spef-fast $(OWN_FLAT_TRACK_SPEF_FAST) \
+	  --track-lib-slow $(OWN_BAD)/view/track_slow.lib --track-lib-fast $(OWN_FLAT_TRACK_LIB_FAST) \
+	  --signoff-report $(OWN_FLAT_REPORT) --modes func --corners slow --jobs $(OWN_THREADS) \
+	  --out $(OWN_BAD)/flat_timing_view, \
+	  ^FAIL: boundary: .*func slow)
 
 # ==========================================================================
 # Current density

@@ -58,3 +58,53 @@ foreach {check path_delay} {setup max hold min} {
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
+
+# ==========================================================================
+# The chip's worst paths into and out of a track, timed flat
+# ==========================================================================
+
+# Each line of FLAT_PATHS names a path as the chip's session found it
+# (boundary.tcl): check, direction, start, track pin and end. Into a track,
+# the flat path runs from the same start through the track pin to the track
+# register behind it; out of a track, from the track register through the
+# pin to the same end. The worst such path is the flat slack of the chip's.
+proc flat_object {name} {
+  set port [get_ports -quiet $name]
+  if {[llength $port]} {
+    return $port
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "flat: no single pin or port '$name'"
+  }
+  return $pin
+}
+
+if {[info exists ::env(FLAT_PATHS)] && $::env(FLAT_PATHS) ne ""} {
+  set stream [open $::env(FLAT_PATHS)]
+  set number 0
+  while {[gets $stream line] >= 0} {
+    lassign $line check direction start pin end
+    set path_delay [dict get {setup max hold min} $check]
+    # A path between two tracks starts or ends at the other track's pin,
+    # which is a pin on the way in the flat netlist
+    set ends {}
+    if {$direction eq "in"} {
+      lappend ends [expr {[string match u_track*/* $start] ? "-through" : "-from"}] [flat_object $start]
+      lappend ends -through [flat_object $pin]
+    } else {
+      lappend ends -through [flat_object $pin]
+      lappend ends [expr {[string match u_track*/* $end] ? "-through" : "-to"}] [flat_object $end]
+    }
+    set paths [find_timing_paths -path_delay $path_delay {*}$ends -group_path_count 1]
+    if {[llength $paths] == 0} {
+      puts [format "flatpath %d untimed - -" $number]
+    } else {
+      set path [lindex $paths 0]
+      puts [format "flatpath %d %.4f %s %s" $number [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    incr number
+  }
+  close $stream
+}
