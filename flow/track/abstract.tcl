@@ -67,6 +67,9 @@ if {$view eq "lef"} {
   # Each check is therefore timed here with the chip's derates, from an
   # input changing at the clock edge at the port with no margin:
   # setup = period - slack at the latest and hold = - slack at the earliest.
+  # In test mode (test_mode and scan_en high, as in shift) the reset
+  # bypasses its synchronizer and reaches every flop, so the checks are
+  # timed again there and view_tables.py gives them a when condition.
   source flow/common/derate.tcl
   sta::set_recovery_removal_checks_enabled 1
   set inputs [all_inputs -no_clocks]
@@ -74,25 +77,31 @@ if {$view eq "lef"} {
   set_clock_uncertainty 0 [get_clocks clk]
   set period [get_property [get_clocks clk] period]
   set checks [open $parts/checks.tsv w]
-  puts $checks "pin\tedge\tclock_slew\tdata_slew\tsetup\thold"
-  foreach clock_slew $track_view_clock_slews {
-    set_input_transition $clock_slew $clock_port
-    foreach data_slew $track_view_data_slews {
-      set_input_transition $data_slew $inputs
-      foreach port $inputs {
-        foreach edge {rise fall} {
-          set values {}
-          foreach {path_delay check} {max setup min hold} {
-            set paths [find_timing_paths -path_delay $path_delay -${edge}_from $port -group_path_count 1]
-            if {[llength $paths] == 0} {
-              lappend values -
-            } elseif {$check eq "setup"} {
-              lappend values [format %.5f [expr {$period - [get_property $paths slack]}]]
-            } else {
-              lappend values [format %.5f [expr {-[get_property $paths slack]}]]
+  puts $checks "condition\tpin\tedge\tclock_slew\tdata_slew\tsetup\thold"
+  foreach condition {func test} {
+    if {$condition eq "test"} {
+      set_case_analysis 1 [get_ports test_mode]
+      set_case_analysis 1 [get_ports scan_en]
+    }
+    foreach clock_slew $track_view_clock_slews {
+      set_input_transition $clock_slew $clock_port
+      foreach data_slew $track_view_data_slews {
+        set_input_transition $data_slew $inputs
+        foreach port $inputs {
+          foreach edge {rise fall} {
+            set values {}
+            foreach {path_delay check} {max setup min hold} {
+              set paths [find_timing_paths -path_delay $path_delay -${edge}_from $port -group_path_count 1]
+              if {[llength $paths] == 0} {
+                lappend values -
+              } elseif {$check eq "setup"} {
+                lappend values [format %.5f [expr {$period - [get_property $paths slack]}]]
+              } else {
+                lappend values [format %.5f [expr {-[get_property $paths slack]}]]
+              }
             }
+            puts $checks [join [list $condition [get_full_name $port] $edge $clock_slew $data_slew {*}$values] "\t"]
           }
-          puts $checks [join [list [get_full_name $port] $edge $clock_slew $data_slew {*}$values] "\t"]
         }
       }
     }

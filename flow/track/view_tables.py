@@ -18,6 +18,10 @@ TABLE = re.compile(r'^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition|
 PIN = re.compile(r'^\s*pin\("([^"]+)"\) \{\s*$')
 KIND = re.compile(r'^\s*timing_type : (\w+);\s*$')
 
+# Each check holds in functional operation and, with its own values, in
+# test mode; the timer keeps the arc whose condition the constants allow
+CONDITIONS = {"func": ("!test_mode", "test_mode == 1'b0"), "test": ("test_mode", "test_mode == 1'b1")}
+
 
 class ViewError(Exception):
     pass
@@ -32,31 +36,37 @@ def read_checks(path):
     clock_slews, data_slews = [], []
     with open(path) as handle:
         reader = csv.DictReader(handle, delimiter="\t")
-        if reader.fieldnames != ["pin", "edge", "clock_slew", "data_slew", "setup", "hold"]:
+        if reader.fieldnames != ["condition", "pin", "edge", "clock_slew", "data_slew", "setup", "hold"]:
             raise ViewError(f"{path}: unexpected columns {reader.fieldnames}")
         for row in reader:
+            if row["condition"] not in CONDITIONS:
+                raise ViewError(f"{path}: unknown condition {row['condition']}")
             clock, data = float(row["clock_slew"]), float(row["data_slew"])
             if clock not in clock_slews:
                 clock_slews.append(clock)
             if data not in data_slews:
                 data_slews.append(data)
             for check in ("setup", "hold"):
-                checks[row["pin"], row["edge"], check, clock, data] = row[check]
+                checks[row["condition"], row["pin"], row["edge"], check, clock, data] = row[check]
     if not checks:
         raise ViewError(f"{path}: no checks")
     return checks, clock_slews, data_slews
 
 
-def check_table(checks, pin, edge, check, clock_slews, data_slews, indent):
-    rows = []
-    for clock in clock_slews:
-        row = []
-        for data in data_slews:
-            value = checks.get((pin, edge, check, clock, data))
-            if value in (None, "-"):
-                raise ViewError(f"no {check} value for {pin} {edge} at clock slew {clock}, data slew {data}")
-            row.append(value)
-        rows.append(",".join(row))
+def check_rows(checks, condition, pin, edge, check, clock_slews, data_slews):
+    """The table's rows, or None where the condition leaves the check untimed"""
+    values = [[checks.get((condition, pin, edge, check, clock, data)) for data in data_slews] for clock in clock_slews]
+    flat = [value for row in values for value in row]
+    if None in flat:
+        raise ViewError(f"no {condition} {check} row for {pin} {edge} at some slew")
+    if all(value == "-" for value in flat):
+        return None
+    if "-" in flat:
+        raise ViewError(f"{condition} {check} of {pin} {edge} is timed at some slews only")
+    return [",".join(row) for row in values]
+
+
+def check_table(rows, edge, clock_slews, data_slews, indent):
     return [f'{indent}{edge}_constraint(track_check) {{',
             f'{indent}  index_1("{axis(clock_slews)}");',
             f'{indent}  index_2("{axis(data_slews)}");',
@@ -79,9 +89,10 @@ def main():
             raise ViewError("model_0.lib has no load template")
         loads = re.findall(r"[-\d.]+", template.group(1))
         out = []
-        pin = kind = None
+        pin = kind = group = None
         pending = None
-        tables = 0
+        tables = tested = 0
+        test_tables = []
         for number, lines in enumerate(zip(*models)):
             line = lines[0]
             if pending is not None:
@@ -102,7 +113,14 @@ def main():
                             f'{indent}  values("' + f'", \\\n{indent}         "'.join(rows) + '");']
                 elif kind in ("setup_rising", "hold_rising"):
                     edge = name.split("_")[0]
-                    out += check_table(checks, pin, edge, kind.split("_")[0], clock_slews, data_slews, indent)
+                    check = kind.split("_")[0]
+                    rows = check_rows(checks, "func", pin, edge, check, clock_slews, data_slews)
+                    if rows is None:
+                        raise ViewError(f"line {number + 1}: the model has a {check} arc on {pin} that was not timed")
+                    out += check_table(rows, edge, clock_slews, data_slews, indent)
+                    rows = check_rows(checks, "test", pin, edge, check, clock_slews, data_slews)
+                    if rows is not None:
+                        test_tables.append(check_table(rows, edge, clock_slews, data_slews, indent) + [f"{indent}}}"])
                 elif kind in ("max_clock_tree_path", "min_clock_tree_path"):
                     out += [f'{indent}{name}(track_latency) {{',
                             f'{indent}  index_1("{axis(clock_slews)}");',
@@ -116,8 +134,30 @@ def main():
                 raise ViewError(f"line {number + 1}: the models differ outside a table: {line.strip()}")
             if found := PIN.match(line):
                 pin, kind = found.group(1), None
+            elif re.match(r"^\s*timing\(\) \{\s*$", line):
+                group = {"indent": line[:len(line) - len(line.lstrip())], "head": []}
+                test_tables = []
             elif found := KIND.match(line):
                 kind = found.group(1)
+                if kind in ("setup_rising", "hold_rising"):
+                    when, condition = CONDITIONS["func"]
+                    indent = line[:len(line) - len(line.lstrip())]
+                    group["head"] = [out[-1], line]
+                    out += [line, f'{indent}when : "{when}";', f'{indent}sdf_cond : "{condition}";']
+                    continue
+            elif group is not None and line == group["indent"] + "}":
+                out.append(line)
+                if test_tables:
+                    when, condition = CONDITIONS["test"]
+                    indent = group["indent"] + "  "
+                    out += [f"{group['indent']}timing() {{", *group["head"], f'{indent}when : "{when}";',
+                            f'{indent}sdf_cond : "{condition}";']
+                    for table in test_tables:
+                        out += table
+                    out.append(line)
+                    tested += 1
+                group, test_tables = None, []
+                continue
             elif found := TABLE.match(line):
                 pending = found.groups()
                 continue
@@ -148,7 +188,8 @@ def main():
         print(f"FAIL: {error}")
         return 1
     output.write_text("\n".join(out) + "\n")
-    print(f"{output}: {tables} tables over {len(clock_slews)} clock slews and {len(data_slews)} data slews")
+    print(f"{output}: {tables} tables over {len(clock_slews)} clock slews and {len(data_slews)} data slews, "
+          f"{tested} checks with test-mode values")
     return 0
 
 

@@ -215,6 +215,10 @@ def run_session(args, out, spef, mode, corner):
         raise CheckError(f"{name}: {len(session['flat_paths'])} flat paths for the chip's {len(chip['paths'])}")
     for number, path in enumerate(chip["paths"]):
         path["flat"], path["flat_start"], path["flat_end"] = session["flat_paths"][number]
+        for far, flat_far in ((path["start"], path["flat_start"]), (path["end"], path["flat_end"])):
+            track = re.match(r"^(u_track\d)/", far)
+            if track and path["flat"] is not None and not flat_far.startswith(track.group(1) + "/"):
+                raise CheckError(f"{name}: the flat path through {path['pin']} reaches {flat_far}, not {track.group(1)}")
     return session
 
 

@@ -87,14 +87,15 @@ if {[info exists ::env(FLAT_PATHS)] && $::env(FLAT_PATHS) ne ""} {
     lassign $line check direction start pin end
     set path_delay [dict get {setup max hold min} $check]
     # A path between two tracks starts or ends at the other track's pin,
-    # which is a pin on the way in the flat netlist
+    # which is no start or end in the flat netlist, so only the path's own
+    # crossing is named then (flat_timing.py checks the far end)
     set ends {}
-    if {$direction eq "in"} {
-      lappend ends [expr {[string match u_track*/* $start] ? "-through" : "-from"}] [flat_object $start]
-      lappend ends -through [flat_object $pin]
-    } else {
-      lappend ends -through [flat_object $pin]
-      lappend ends [expr {[string match u_track*/* $end] ? "-through" : "-to"}] [flat_object $end]
+    if {$direction eq "in" && ![string match u_track*/* $start]} {
+      lappend ends -from [flat_object $start]
+    }
+    lappend ends -through [flat_object $pin]
+    if {$direction eq "out" && ![string match u_track*/* $end]} {
+      lappend ends -to [flat_object $end]
     }
     set paths [find_timing_paths -path_delay $path_delay {*}$ends -group_path_count 1]
     if {[llength $paths] == 0} {
