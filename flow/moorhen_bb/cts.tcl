@@ -135,6 +135,34 @@ foreach {clock bist_clock} $sram_clock_pins {
   puts [format "cts: %-36s clocked from %s, %.0f um away" $macro [$net getName] [expr {[lindex $best 0] / 1000.0}]]
 }
 
+# Track clock pins
+# The tree hangs the five tracks on two of its first branches, up to 650 um
+# of wire from one buffer: 0.4 to 0.8 ns of slew at the pins at the slow
+# corner (estimates, run R31), and the track's output arcs grow with it by
+# 0.4 ns. Each track's clock pin gets a buffer of its own beside it, which
+# the legalizer below moves into the channel.
+set track_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[[$inst getMaster] getName] ne "track"} {
+    continue
+  }
+  set name [$inst getName]
+  set pin [$inst findITerm clk]
+  set trunk [$pin getNet]
+  set branch [odb::dbNet_create $block clknet_${name}]
+  $branch setSigType CLOCK
+  set buffer [odb::dbInst_create $block $track_buffer clkbuf_${name}]
+  $pin disconnect
+  $pin connect $branch
+  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm X] connect $branch
+  set pin_box [$pin getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %-8s clock pin buffered from %s" $name [$trunk getName]]
+}
+global_connect
+
 # The constraints again, now with every clock propagated
 set ::clock_tree_built 1
 read_sdc constraints/moorhen_bb/func.sdc
