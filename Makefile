@@ -17,6 +17,7 @@ include tests/memory_paths/memory_paths.mk
 include tests/budgets/budgets.mk
 include tests/miter/miter.mk
 include tests/radio_inputs/radio_inputs.mk
+include tests/power_breakdown/power.mk
 
 # ==========================================================================
 # Simulation

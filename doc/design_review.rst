@@ -325,6 +325,25 @@ their fixes are these.
        the largest carrier offset and a carrier 1 or 2 MHz away, checked
        at the pins. The discriminator stays within -233 and +261, and
        mutant 19 of the chip's draw survives it.
+   * - R3-6
+     - The track's timing views carried the nominal wires at every
+       corner, an ideal clock port and the timer's own single-number
+       checks without derates. On the layout of release 1.2 (run R30)
+       the chip's slack through them was up to 0.39 ns above flat timing
+       on paths into a track and 0.28 ns on paths out of it in
+       functional mode, and 0.96 ns on the shift-mode recovery of
+       ``rst_n``, whose reset bypasses its synchronizer in test mode.
+       Flat timing compared only the worst slack of the whole chip, so it
+       passed.
+     - serious
+     - Fixed in release 1.3. Each view is written from its own corner's
+       parasitics, with output arcs over clock slew and load, and with
+       setup and hold timed under the chip's derates over clock and data
+       slew, in functional and in test mode (doc/plan.rst, section 5.5).
+     - ``make flat-timing`` compares the chip's worst paths into and out
+       of every track with flat timing at each mode and corner, within
+       0.025 ns; ``make flat-timing-bad-view`` fails it with a slow view
+       written from minimum-RC parasitics.
 
 4 Surviving mutants
 ===================

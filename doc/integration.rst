@@ -72,9 +72,15 @@ both abstracts, and the GDS files carry the kit's full SRAM layout. The
 netlists instantiate the macros, whose simulation model is the kit's.
 
 The track's Liberty views are those that the chip build and the chip's
-sign-off read. They are written by the track flow from the track's own
-extraction, a single one at nominal capacitance, so their wire delays are
-nominal at all three corners. The track's parasitics files are sign-off's
+sign-off read. Each is written by the track flow from the track's own
+extraction of its corner, which equals sign-off's (the same total net
+capacitance at every corner), so the slow view carries maximum RC and the
+fast view minimum RC. Output arcs are tables over the slew at the clock
+pin and the load, and setup and hold arcs are tables over clock and data
+slew that include the chip's 5% derates, with a second set for test mode
+under a ``when`` condition on ``test_mode``. Plan section 5.5 gives the
+method and the tolerance to which flat timing holds the chip's paths
+across the track pins. The track's parasitics files are sign-off's
 extraction at each corner.
 
 1.3 Chip timing views
@@ -176,8 +182,8 @@ and MX (tracks 4 and 5). It has its signal pins on Metal4, the ``rf_`` pins
 on its outer edge and every other pin on its inner edge, and its supply
 pins as TopMetal1 straps, which the chip's TopMetal2 straps join. The
 track's Liberty views are written from the routed database, one corner in
-each session and without a driving cell, so the fast view carries the
-fast clock-to-output. Every partition port is registered inside the
+each session from that corner's parasitics and without a driving cell, so
+the fast view carries the fast clock-to-output. Every partition port is registered inside the
 track. The track's clock latency from its clk pin to its registers is
 about 1.05 ns at the slow corner, and its slot buffer is clocked at
 0.31 ns from the root of its tree.

@@ -609,6 +609,73 @@ Phase  Verdicts  Worst latency (cycles)
 all          43                       4
 =====  ========  ======================
 
+5.5 Track views at the chip
+---------------------------
+
+The chip's flow stages and sign-off time every path into and out of the
+five tracks through the track's Liberty view of the corner. Each view is
+written in an OpenROAD session of its own from the routed track
+(flow/track/abstract.tcl) and must give the slack that flat timing of both
+levels gives on the same path. The view is built as follows.
+
+=====================  ===================================================
+Item                   Method
+=====================  ===================================================
+Parasitics             The corner's own, extracted as sign-off extracts
+                       them (flow/track/extract.tcl): the kit's rules,
+                       the technology LEF's cut resistance, capacitance
+                       scaled by 1.12 at slow, 1.0 at typ and 0.88 at fast
+Clock slew             Output arcs are tables over the slew at the clock
+                       pin (0.05 to 0.9 ns) and the load, from one model
+                       written at each slew
+Setup and hold         Timed in the same session with the chip's 5%
+                       derates, over clock slew and data slew (0.02 to
+                       1.8 ns), from an input that changes at the clock
+                       edge at the port
+Test mode              Checks are timed again with ``test_mode`` and
+                       ``scan_en`` high, and each check carries a
+                       ``when`` condition on ``test_mode``
+Clock port             No driving cell, whose delay would enter every arc
+=====================  ===================================================
+
+The clock-slew axis is needed because ``write_timing_model`` reads the
+clock port as given, and at 0.21 ns of slew the output arcs are 0.10 ns
+longer than with an ideal clock port. The tree of release 1.2 reached the
+five clock pins with 0.21 to 0.58 ns at the slow corner and 0.12 to
+0.45 ns at the fast one (run R30), since it hung three tracks on one
+buffer up to 650 um away. Each track's clock pin now has a buffer of its
+own beside it (flow/moorhen_bb/cts.tcl), and the pins see about 0.08 ns
+after the tree. The checks are timed separately because the model's own setup
+and hold values are single numbers at an ideal input, and the chip's
+derates do not act on a check arc as they act on the cells behind it. In
+test mode the reset bypasses its synchronizer and reaches every flop, so
+the recovery check on ``rst_n`` grows from 1.30 to 1.86 ns (slow corner,
+clock slew 0.2 ns, data slew 0.2 ns).
+
+Flat timing (tests/flat_timing) compares the chip's slack on its ten
+worst paths into and out of the tracks, for each mode, corner and check,
+with the flat slack of the same paths. The tolerance is derived below.
+
+=====================================  ========  =============================
+Source                                 Bound     Derivation
+=====================================  ========  =============================
+Check tables, clock and data slew      0.010 ns  largest mid-interval error
+                                                 of linear interpolation, a
+                                                 quarter of the second
+                                                 difference (slow view)
+Output tables, clock slew and load     0.006 ns  as above
+Effective capacitance at an output     0.013 ns  the view's arc and the real
+                                                 driver see 0.225 and 0.219 pF
+                                                 of the 0.261 pF on
+                                                 ``buf_ack``, at 2.17 ns/pF
+Rounding of the tables                 0.002 ns  five decimals in each table
+Tolerance                              0.025 ns  checks and outputs together
+=====================================  ========  =============================
+
+A slow view written from the fast corner's parasitics differs from flat by
+0.05 to 0.19 ns on the same paths (``make flat-timing-bad-view``), so the
+tolerance separates a view of the wrong corner from a correct one.
+
 6 Test
 ======
 
