@@ -1,20 +1,20 @@
 name,figure,value
 moorhen_bb,bench_mbist_cycles,10263
 moorhen_bb,bench_sample_cycles,15
-moorhen_bb,cell_area_um2,288020
+moorhen_bb,cell_area_um2,288408
 moorhen_bb,core_area_um2,2.64173e+06
 moorhen_bb,die_area_um2,5.5319e+06
 moorhen_bb,excepted_endpoints,320
 moorhen_bb,exceptions,16
-moorhen_bb,hold_slack_ns,0.017065
+moorhen_bb,hold_slack_ns,0.022509
 moorhen_bb,max_delays_ns,48.51
 moorhen_bb,multicycles,13
 moorhen_bb,period_ns,8.51
-moorhen_bb,power_mw,74.97
-moorhen_bb,setup_slack_ns,0.360778
+moorhen_bb,power_mw,75.1071
+moorhen_bb,setup_slack_ns,0.107685
 moorhen_bb,synth_cells,13214
 moorhen_bb,timed_endpoints,22286
-moorhen_bb,wire_length_um,1.37871e+06
+moorhen_bb,wire_length_um,1.37345e+06
 track,bench_mbist_cycles,10263
 track,bench_sample_cycles,15
 track,cell_area_um2,130399
