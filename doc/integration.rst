@@ -201,22 +201,24 @@ the pin.
 5 Known limits of this release
 ==============================
 
-Release 1.1 is signed off at the track level and open at the chip level
-on the mutant score alone (run R22, with the layout of R18 and R21). The
-limits that an integrator must know are these.
+Release 1.3 is signed off at the track level and open at the chip level
+on the mutant score alone (runs R32 and R33). The limits that an
+integrator must know are these.
 
 =====================================  ==============================================
-Limit                                  Figure (run R22)
+Limit                                  Figure (runs R32 and R33)
 =====================================  ==============================================
 chip mutant score                      25 of 30 caught, 26 needed; two survivors
                                        proved equal by the project's miters, three
                                        with no pin trace known (signoff/pending,
                                        design review section 4)
-radio input path, chip's part          14.21 of 14.85 ns at the slow corner, with
-                                       three to five shift-mode hold delay cells on
-                                       every radio input
-setup and hold, chip                   +0.103 ns and +0.030 ns
-track Liberty views                    nominal wire delays at all three corners
+setup and hold, chip                   +0.108 ns and +0.023 ns
+track views against flat timing        within 0.013 ns on the compared paths; the
+                                       views also time a hold check on ``scan_in``
+                                       in functional mode, which flat timing does
+                                       not
 fast-corner SRAM timing                the kit's -55 C view stands in for -40 C
 ATPG                                   no pattern set; scan checked by a flush test
+clock gating                           none by unit; clock tree and registers draw
+                                       85% of 75.1 mW (runs/r33_power.rst)
 =====================================  ==============================================

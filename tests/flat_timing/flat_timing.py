@@ -33,9 +33,10 @@ REPRODUCE_NS = 0.002
 # endpoint, worst first
 BOUNDARY_COUNT = 10
 
-# A track's scan input has an unconditional check in the view, while flat
-# timing checks the scan flop's SI pin only with scan enable high. Outside
-# shift, a path into scan_in is therefore timed by the chip alone.
+# A track's scan input has a hold check in the view in functional mode too,
+# while flat timing checks the scan flop's SI pin only with scan enable
+# high. Outside shift, a path into scan_in is therefore timed by the chip
+# alone.
 UNTIMED_FLAT = re.compile(r"^u_track\d/scan_in\[\d+\]$")
 
 # Cells without a timing view: bond pads, pad-ring corners and fillers

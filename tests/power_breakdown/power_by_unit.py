@@ -95,14 +95,20 @@ def level_of(netlist_path, top, liberty):
 def split(level, powers, clocked):
     """{(unit, kind): [cells, internal, switching, leakage, total]} in watts"""
     table = {}
+    # Supply pads and physical cells are left out of the netlist
     unknown = [name for name in powers if name not in level.cell_of]
-    physical = [name for name in unknown if re.match(r"sg13g2_(fill|decap|Filler|Corner)|bondpad", powers[name][0])]
+    physical = [name for name in unknown if re.match(r"sg13g2_(fill|decap|Filler|Corner|IOPad)|bondpad", powers[name][0])]
     if len(unknown) != len(physical):
         missing = sorted(set(unknown) - set(physical))
         raise BreakdownError(f"{len(missing)} powered instances not in the netlist ({', '.join(missing[:3])})")
     for name, (cell, *watts) in powers.items():
         if name not in level.cell_of:
-            if any(watts):
+            if units.pad_cell.fullmatch(cell):
+                row = table.setdefault(("(pads)", "pads"), [0, 0.0, 0.0, 0.0, 0.0])
+                row[0] += 1
+                for index, value in enumerate(watts, 1):
+                    row[index] += value
+            elif any(watts):
                 raise BreakdownError(f"{name} ({cell}) draws power but is not in the netlist")
             continue
         master = level.cell_of[name].name
@@ -173,6 +179,15 @@ def main():
             powers = read_instances(os.path.join(folder, "power", "instances.tsv"))
             table = split(level, powers, read_clock_cells(os.path.join(folder, "power", "clocks.log")))
             rows = by_unit(table)
+            if top == "moorhen_bb":
+                # Sign-off counts each track with its own run's power, which
+                # the instance list leaves at zero
+                tracks = [unit for unit in rows if rows[unit]["track"] == 0.0 and
+                          any(kind == "track" for (name, kind) in table if name == unit)]
+                if len(tracks) != 5:
+                    raise BreakdownError(f"{len(tracks)} tracks without their own power, 5 expected")
+                for unit in tracks:
+                    rows[unit]["track"] = totals["track"]["power_mw"] * 1e-3
             title = {"track": f"One track at its own sign-off's workload (mW, run {args.run}).",
                      "moorhen_bb": f"The chip at its sign-off's workload, each track as one macro (mW, run {args.run})."}[top]
             rendered, summed = render(title, rows, figures["power_mw"])
