@@ -310,11 +310,55 @@ slow and fast corners. Area is the standard-cell area of the level.
      - n/a
      - n/a
      - n/a
+   * - R30
+     - chip
+     - release 1.2 rebuilt at 0e733ac on the new machine, sign-off
+       timing only; flat timing with the old track views: 309 boundary
+       paths past 0.025 ns
+     - +0.361
+     - 0
+     - +0.017
+     - 0
+     - n/a
+     - 288,020
+   * - R31
+     - chip
+     - make signoff in a clean clone at 1678ac0 (views per corner),
+       stopped at the first ECO: radio outputs missed at global route
+     - -0.260
+     - -0.375
+     - +0.059
+     - 0
+     - n/a
+     - 288,689
+   * - R32
+     - both
+     - make signoff in a clean clone at e976de2 (track clock-pin
+       buffers): track PASS; chip OPEN (29 passed, record 18 of 18; open:
+       mutants)
+     - +0.108
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 288,408
+   * - R33
+     - both
+     - e976de2's working build (stage reports equal R32's): flat
+       timing PASS, bad view fails, chip --record OPEN (mutants),
+       --release track PASS, chip FAIL (30 passed; failed: mutants); power by unit
+     - +0.108
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 288,408
 
 Release 1.0 is commit ea4a7ee, with the layout of R18 and the bench of
 R19. Release 1.1 has the layout of R21 and the sign-off of R22 and R23.
 Release 1.2 has the layout and sign-off of R28 (which equal R25's) and
-the release run R29.
+the release run R29. Release 1.3 has the layout and sign-off of R32, and
+the record, release and power runs of R33 on an equal build.
 
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
 maximum RC. The records of the individual runs follow in this folder: r1_chip_standin.rst,
@@ -322,7 +366,9 @@ r2_track_place.rst, r4_track_signoff.rst (R3, R4, R6), r5_chip_route.rst,
 r8_chip_signoff.rst (R7, R8), r9_track_signoff.rst (R9, R12),
 r10_chip_signoff.rst (R10), r13_chip_signoff.rst (R11, R13, R14) and
 r15_chip_outline.rst (R15 to R19), r20_mutant_answers.rst (R20 to
-R23) and r24_shift_window.rst (R24 to R29), with the hand-off manifest
-of R28 in r28_manifest.txt. The file
+R23), r24_shift_window.rst (R24 to R29), with the hand-off manifest
+of R28 in r28_manifest.txt, r30_track_views.rst (R30 to R33) and
+r33_power.rst (R33), with the hand-off manifest of R33 in
+r33_manifest.txt. The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.

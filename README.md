@@ -10,47 +10,94 @@ slot buffers and two process images that the host reads and writes over a
 SRAMs, memory BIST and four scan chains. The radio track is a hardened
 partition placed five times.
 
-![Merged GDS of the chip without fill (run R25, whose layout R28 rebuilt unchanged): pad ring, seal ring, the five tracks' cells and slot buffers, the three center SRAMs and the chip logic between them](runs/chip_gds.png)
+![Merged GDS of the chip without fill (run R32): pad ring, seal ring, the five tracks' cells and slot buffers, the three center SRAMs and the chip logic between them](runs/chip_gds.png)
 
-**Release 1.2 is not signed off at the chip level.** The track signs off
-(SIGNOFF PASS in runs R25 and R28, and in the release run R29). The
-chip passes every check of
-sign-off but one: the mutant score, 25 of 30 caught where 26 are needed.
-The item stands open in signoff/pending under a `tool:` reason. Sign-off
-proves each mutant under a CPU limit of 20 s that its `patience` setting
-does not raise (runs R20 and R26), so none of the chip's survivors is decided
-there. The project's own miters (`make miter`, tests/miter) stand in for
-that proof. They prove two of the five survivors equal and find no
-difference for the other three within what the chip drives, and no
-directed case catches them (design review, section 4). Every own check
-passes.
+**Release 1.3 is not signed off at the chip level.** The track signs off
+(SIGNOFF PASS in runs R32 and R33, and in the release run R33). The chip
+passes every check of sign-off but one: the mutant score, 25 of 30
+caught where 26 are needed. The item stands open in signoff/pending
+under a `tool:` reason. Sign-off proves each mutant under a CPU limit of
+20 s that its `patience` setting does not raise (runs R20 and R26), so
+none of the chip's survivors is decided there. The project's own miters
+(`make miter`, tests/miter) stand in for that proof. They prove two of
+the five survivors equal and find no difference for the other three
+within what the chip drives, and no directed case catches them (design
+review, section 4). Every own check passes.
 
 ## Targets and results
 
 Each figure names the run that produced it (runs/index.rst and the run
-records in runs/). Run R28 built both levels from a clean clone of the
-repository at commit 7960652 and signed them off; its layout figures
-equal those of R25, the first run with the shift tester window of
-release 1.2 (runs/r24_shift_window.rst). The RTL is frozen at commit
-718ebe1.
+records in runs/). Run R32 built both levels from a clean clone of the
+repository at commit e976de2 and signed them off; R33, the working
+build of the same commit, has R32's chip database byte for byte and ran
+the record, release and power work (runs/r30_track_views.rst). The RTL
+is frozen at commit 718ebe1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.741 ns; chip +0.361 ns (func and mbist), shift +20.854 ns | R28 sign-off |
-| Hold and removal, every mode and corner | slack >= 0 | track +0.043 ns; chip +0.017 ns (shift, fast) | R28 sign-off |
-| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | R28 bench workload |
-| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency, R28 |
-| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | R28 bench mbist |
-| Scan chains | four, lengths within 5% | 1,831 to 1,832 flops; flush passes on the routed chip and track netlists | tests/scan_flush, R28 |
-| No test logic at macro pins | none | no scan or MBIST mux on any path to or from a macro pin | tests/macro_paths R28, tests/memory_paths R18 |
-| Square core, utilization | 53% (52% to 54%) | 1,625.3 um core, 2,352 um die (5,531,904 um2); 52.9% on the routed databases | tests/utilization, R28 |
-| Radio port, chip's share | 35% of the sclk period (14.85 ns) | inputs 9.36 ns, outputs 10.35 ns at the slow corner; no delay cell on a radio input | tests/budgets and tests/radio_inputs, R28 |
-| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R28 sign-off |
-| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.037%, chip 0.42% at 75.0 mW | R28 sign-off |
-| Current density | within the LEF's DC limits | worst ratio 0.272 (chip Metal1), track 0.092, supply pads 0.064 | tests/current_density, R28 |
-| DRC and LVS | clean | track and chip: 0 markers, LVS pass | R28 sign-off |
-| Mutants | at least 85% caught | track 26 of 30; chip 25 of 30 (open, `tool:`) | R28 sign-off |
-| Cell count | about 31,000 (estimate) | 43,757 (5 x 6,364 track + 11,937 chip logic cells) at TAPS 12 | R28 sign-off |
+| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.741 ns; chip +0.108 ns (func and mbist), shift +21.020 ns | R32, R33 sign-off |
+| Hold and removal, every mode and corner | slack >= 0 | track +0.043 ns; chip +0.023 ns (shift, fast) | R32, R33 sign-off |
+| Chip through the track views against flat timing | within 0.025 ns (plan 5.5) | within 0.013 ns on the 10 worst paths into and out of the tracks, each mode, corner and check | tests/flat_timing, R33 |
+| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | R33 bench workload |
+| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency, R33 |
+| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | R33 bench mbist |
+| Scan chains | four, lengths within 5% | 1,831 to 1,832 flops; flush passes on the routed chip and track netlists | tests/scan_flush, R33 |
+| No test logic at macro pins | none | no scan or MBIST mux on any path to or from a macro pin | tests/macro_paths R33, tests/memory_paths R33 |
+| Square core, utilization | 53% (52% to 54%) | 1,625.3 um core, 2,352 um die (5,531,904 um2); 52.9% on the routed databases | tests/utilization, R33 |
+| Radio port, chip's share | 35% of the sclk period (14.85 ns) | inputs 9.37 ns, outputs 10.58 ns at the slow corner; no delay cell on a radio input | tests/budgets and tests/radio_inputs, R33 |
+| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R32, R33 sign-off |
+| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.037%, chip 0.42% at 75.1 mW | R33 sign-off |
+| Current density | within the LEF's DC limits | worst ratio 0.272 (chip Metal1), track 0.092, supply pads 0.064 | tests/current_density, R33 |
+| DRC and LVS | clean | track and chip: 0 markers, LVS pass | R32, R33 sign-off |
+| Mutants | at least 85% caught | track 26 of 30; chip 25 of 30 (open, `tool:`) | R32, R33 sign-off |
+| Cell count | about 31,000 (estimate) | 43,757 (5 x 6,364 track + 11,937 chip logic cells) at TAPS 12 | R33 sign-off |
+
+## Release 1.3
+
+Release 1.3 is the commit that adds runs/r30_track_views.rst. Its figures are those of run R32, `make signoff`
+in a clean clone at commit e976de2, which rebuilt both levels from empty
+build folders, and of run R33, the working build of the same commit,
+whose stage reports equal R32's. R32 gave the track SIGNOFF PASS (28
+passed) and, after runs/signoff.csv had been renewed from R33, the chip
+SIGNOFF OPEN (29 passed, the record check 18 of 18 included;
+open: mutants). R33's chip run with `--record` gave SIGNOFF OPEN (29
+passed; open: mutants) and renewed runs/signoff.csv. `signoff run
+--release` on R33's databases gave the track SIGNOFF PASS and the chip
+SIGNOFF FAIL (30 passed; failed: mutants, which release bars
+allow no pending row for). The run record is runs/r30_track_views.rst (R30 to
+R33) and the power record runs/r33_power.rst.
+
+Changed since release 1.2:
+
+* The track's timing views follow their corner. Each is written in a
+  session of its own from the track's own extraction of that corner,
+  which equals sign-off's (54.263, 48.449 and 42.635 pF of net
+  capacitance at slow, typ and fast, as in sign-off's SPEF). Output arcs
+  are tables over the clock pin's slew and the load, and setup and hold
+  are timed with the chip's derates over clock and data slew, in
+  functional and test mode (plan section 5.5). The hand-off's track
+  views are these files.
+* On release 1.2's layout the chip's slack through the old views had
+  differed from flat timing by up to 0.39 ns in functional mode and
+  0.96 ns on the shift recovery of `rst_n`. Through the new views no
+  compared path differs by more than 0.013 ns (R33). `make flat-timing`
+  now fails past 0.025 ns, and `make flat-timing-bad-view` shows it
+  failing on a slow view written from minimum-RC parasitics.
+* Each track's clock pin has a buffer of its own beside it. The tree had
+  hung three tracks on one buffer with up to 650 um of wire, 0.21 to
+  0.58 ns of slew at their pins.
+* The chip's extraction writes a minimum-RC SPEF, which its ECO and
+  final report read at the fast corner.
+* Chip setup +0.361 to +0.108 ns (an internal path behind a hold delay
+  cell that the new derated hold check on a track's `cfg_reset` input
+  called for); hold +0.017 to +0.023 ns; cell area 288,020 to
+  288,408 um2; power 74.97 to 75.11 mW; IR drop 0.42% either way; DRC
+  and LVS clean.
+* New records of the workload power by unit and kind, and of the
+  fraction of cycles in which each unit has work (`make power-by-unit`,
+  `make activity`).
+
+Still open: the items under Status below.
 
 ## Release 1.2
 
@@ -178,10 +225,9 @@ Open in this release:
   too. Its mutant 96 has the same early reset release as the chip's
   mutant 0, and BMC found no difference for the others to depth 10 to
   15. The miter of track mutant 94 was added after release 1.1.
-* The track's Liberty views carry the track's nominal wire delays at all
-  three corners. Sign-off's own extraction of each corner is in the
-  hand-off as SPEF, and flat timing from those parasitics agrees with
-  sign-off.
+* Every clock of both levels runs ungated, so the clock tree and the
+  registers draw 85% of the 75.1 mW whether or not their unit has work
+  (runs/r33_power.rst).
 * The cell count is about 43,800 against the planned 31,000, with TAPS at
   its smallest value of 12 (design review DR-11, run record R2).
 * No ATPG pattern set is generated; the scan chains are checked by a
@@ -231,6 +277,9 @@ levels, and the floorplan and scan-target check. Other targets:
 | `make memory-paths`, `make budgets`, `make cells-by-unit` | the memory-path, budget and cell tables of doc/plan.rst |
 | `make miter`, `make miter-bad` | miters of the surviving mutants (tests/miter), and the same on a mutant that the bench catches |
 | `make freq-clamp`, `make freq-clamp-bad` | whether freq_disc can reach its clamps, and the same with the clamp lowered to 200 |
+| `make track-view-rc` | each corner's total net capacitance of the parasitics that the track's views come from, beside sign-off's |
+| `make flat-timing-bad-view` | flat timing's boundary comparison on a slow track view written from the fast corner's parasitics, which must fail |
+| `make power-by-unit POWER_RUN=Rnn`, `make activity` | sign-off's workload power by unit and kind, and the fraction of cycles in which each unit, SRAM and clock gate is busy |
 | `make radio-inputs`, `make radio-inputs-bad` | buffers and delay cells on each radio input path of both levels, dated by stage; fails on a cell from the chip's shift-only hold repair, and the same on a copy with one such cell put on `rf2_rxd[3]` |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
