@@ -216,8 +216,8 @@ R33   ``signoff run --record``, chip         SIGNOFF OPEN (29 passed; open: muta
 R32   ``signoff run``, chip, after the       SIGNOFF OPEN (29 passed, record 18 of 18;
                                              open: mutants)
       renewed record was pulled
-R32   ``make own-checks``                    not finished when this record was
-                                             written; R33's on the same databases pass
+R32   ``make own-checks``                    every check PASS; flat timing's
+                                             boundary.tsv equal to R33's
 R33   ``make own-checks``                    every check PASS
 R33   ``signoff run --release``, track       SIGNOFF PASS (29 passed)
 R33   ``signoff run --release``, chip        SIGNOFF FAIL (30 passed, record included;

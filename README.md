@@ -54,13 +54,13 @@ is frozen at commit 718ebe1.
 
 ## Release 1.3
 
-Release 1.3 is the commit that adds runs/r30_track_views.rst. Its figures are those of run R32, `make signoff`
+Release 1.3 is commit 0ed2c73. Its figures are those of run R32, `make signoff`
 in a clean clone at commit e976de2, which rebuilt both levels from empty
 build folders, and of run R33, the working build of the same commit,
 whose stage reports equal R32's. R32 gave the track SIGNOFF PASS (28
 passed) and, after runs/signoff.csv had been renewed from R33, the chip
 SIGNOFF OPEN (29 passed, the record check 18 of 18 included;
-open: mutants). R33's chip run with `--record` gave SIGNOFF OPEN (29
+open: mutants). R32's `make own-checks` passed every check. R33's chip run with `--record` gave SIGNOFF OPEN (29
 passed; open: mutants) and renewed runs/signoff.csv. `signoff run
 --release` on R33's databases gave the track SIGNOFF PASS and the chip
 SIGNOFF FAIL (30 passed; failed: mutants, which release bars
