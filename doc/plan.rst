@@ -1082,3 +1082,160 @@ counts 43,757 cells over both levels (5 x 6,364 track logic cells and
 11,937 at the chip level, run R18), without the clock tree, repair and
 fill cells; the synthesized netlists above count their buffers and tie
 cells too.
+
+10 Clock gating
+===============
+
+10.1 Where the power goes
+-------------------------
+
+Release 1.3 draws 75.107 mW on the bench's workload at the typical corner
+(sign-off's power check, run R33), and the record of that run
+(runs/r33_power.rst) puts 37.1% of it in the clock tree and 47.6% in the
+registers. Every register of both levels is clocked in every cycle, while
+most units have work in a few percent of the cycles. Release 1.4 gates the
+clock of each unit's registers, with the function, the pins and the bench
+unchanged, and aims at 50 mW or less on the same workload.
+
+Each gate is an instance of ``clock_gate``, the kit's integrated clock
+gate ``sg13g2_slgcp_1``, with ``scan_en`` on its test enable. A gate drives
+one unit or one register bank, is never placed behind another gate and
+never drives a macro's clock pin. Its enable is the OR of every load
+condition of the registers behind it, decoded from their inputs: the
+request or strobe that wakes the unit, clears such as ``align``, pipeline
+valid bits and handshake states, self-clearing bits and pulses, and every
+countdown that is not yet zero. A state that only the gated registers set
+is never the whole enable, because the edge that sets it would be gated
+off. Registers keep their own finer enables.
+
+10.2 Prediction
+---------------
+
+The saving of a gate is estimated from R33's figures as follows. A
+register that is not clocked draws no clock-pin power, which is taken as
+90% of a register's power on this workload, and the leaf nets of the
+clock tree below a gate switch only in the gate's open cycles. The leaf
+nets are taken as 70% of the track's tree power and 50% of the chip
+level's, whose trunk to the five tracks and the three SRAMs is long, and
+are shared out by register count. The open fraction of each gate is taken
+from the busy fractions of R33's activity record (``make activity``). The
+table gives the estimate by unit for one track, in mW.
+
+==================  ======  =========  =====  ======  ==========  ==========
+Unit                R33     Registers  Gated  Open    Registers   Tree
+                    power                     (est.)  saving      saving
+==================  ======  =========  =====  ======  ==========  ==========
+chan_filter         1.398   220        all    0.62    0.478       0.167
+timing_rec          0.741   152        all    0.10    0.600       0.274
+frame_tx            0.468   95         all    0.35    0.274       0.124
+slot_buf port       0.436   48         16     0.01    0.129       0.032
+frame_rx            0.390   75         all    0.33    0.235       0.101
+mbist_collar        0.388   30         all    0       0.349       0.060
+track top level     0.362   242        half   0.30    0.114       0.170
+freq_disc           0.311   48         all    0.12    0.246       0.085
+sync_corr           0.208   43         all    0.28    0.135       0.062
+slicer              0.183   41         all    0.02    0.161       0.080
+rf_ctl              0.166   27         all    0.01    0.148       0.054
+rf_rx               0.138   15         none   1       0           0
+total                                                 2.870       1.208
+==================  ======  =========  =====  ======  ==========  ==========
+
+The chip level is estimated in the same way, in mW. The registers of
+``cfg_regs`` and ``mbist_ctrl`` that drive unit outputs carry top-level
+names in the netlist, so their count is not given.
+
+==================  ======  =========  =====  ======  ==========  ==========
+Unit                R33     Registers  Gated  Open    Registers   Tree
+                    power                     (est.)  saving      saving
+==================  ======  =========  =====  ======  ==========  ==========
+slot_sched          4.023   646        60%    0.10    1.955       0.837
+host_link           2.647   537        half   0.30    0.834       0.451
+pd_mover            1.775   315        all    0.02    1.566       0.741
+u_hop_table port    0.700   94         62     0.01    0.411       0.147
+u_pimg_out port     0.692   96         64     0.01    0.411       0.152
+u_pimg_in port      0.687   94         62     0.01    0.404       0.147
+cfg_regs            0.688   --         90%    0.02    0.546       --
+mbist_ctrl          0.239   --         all    0       0.215       --
+total                                                 6.342       2.476
+==================  ======  =========  =====  ======  ==========  ==========
+
+With about 12 gates in each track and 14 at the chip level, each of which
+is clocked in every cycle (about 0.012 mW, the R33 figure of a
+forwarded-clock gate), one track comes to about 4.5 mW and the chip level
+to about 24.2 mW, so the chip is predicted at about 46.7 mW against the
+target of 50 mW. The floor that stays is the pads (9.690 mW, which drive
+the board's 10 pF at the specification's rates), the chip's clock trunk
+to the five tracks and the three SRAMs, and the registers that stay on the
+free-running clock.
+
+10.3 Free-running registers
+---------------------------
+
+The following registers stay on the free-running ``clk``.
+
+===============================  ============================================
+Registers                        Reason
+===============================  ============================================
+synchronizers and reset          their stages must sample in every cycle
+synchronizers
+phase counter and                ``clk_rst`` divides ``clk`` for the radios
+forwarded-clock gates            and the host in every cycle
+slot timer counters and          ``slot_wait``, ``sub_wait`` and the cycle
+countdowns                       counter count down every cycle to make
+                                 ``UL_CLOSE``, ``SUB_END`` and ``DL_START``
+packet decoder state and idle    the idle counter must count 256 cycles with
+counter                          ``hclk_rx`` stopped to drop a cut packet
+SRAM read capture registers      load from ``A_DOUT`` in every cycle, with no
+(256)                            logic or gate between macro and register
+``hclk_rx`` domain               runs at 25 MHz from the host, through the
+                                 test clock mux
+===============================  ============================================
+
+10.4 Area
+---------
+
+The cell area grows by the gates and their enable logic only. An
+``sg13g2_slgcp_1`` takes 30.8 um2, so 26 gates a track level and chip
+level, with about 40 um2 of enable logic each, add about 1,800 um2 at the
+chip level and 850 um2 in each track, 6,000 um2 in all. Against the
+1,396,386 um2 of cells and SRAMs routed in R25 this is 0.4%, so
+utilization stays at about 53.1% of the held core, inside the window of
+52% to 54%, before the clock tree changes.
+
+10.5 Enable path budget
+-----------------------
+
+The gate samples its enable while ``clk`` is low and must have it before
+the rising edge at its own clock pin, which is earlier than its registers'
+by the subtree below the gate. At the slow corner the budget is therefore
+the period less that subtree, less the gate's setup, the uncertainty and
+the derates.
+
+=================================  ===========  ====================================
+Item                               Value        Note
+=================================  ===========  ====================================
+period                             8.51 ns
+subtree below the gate             0.3-0.5 ns   one or two buffer levels
+gate setup (slow corner)           about 0.2 ns ``sg13g2_slgcp_1``
+uncertainty                        0.25 ns      setup, as every register
+derates                            about 0.2 ns 5% early and late
+budget                             7.4-7.6 ns   from the launching clock edge
+=================================  ===========  ====================================
+
+The enable is decoded from registers and ports of the unit, so its path
+is one register and a few gates deep. The worst is expected where a
+request from another unit wakes the receiver, such as a track's ``buf_``
+request from ``pd_mover`` across the die, with about 3 ns of wire and
+logic, which leaves several nanoseconds of the budget.
+
+10.6 Equivalence and modes
+--------------------------
+
+Each gated unit is proved sequentially equal at every output to the same
+unit of release 1.3 (RTL at 718ebe1), with the gate modelled as a clock
+enable. An undecided proof is listed with the depth that its bounded
+search reached and is not counted as a pass. The gate's test enable is
+``scan_en``, so every gate is open in shift and follows its functional
+enable in capture. In ``mbist`` the gates of ``mbist_ctrl``, the collars
+and the memory ports open on their own enables. No gate and no enable
+term lies on a data path that starts or ends at a macro pin.
