@@ -56,6 +56,25 @@ foreach port {clk hclk_rx} {
     }
   }
 }
+
+# Gated branches
+# The builder gives a net behind a clock gate a tree only when it is listed.
+# The forwarded-clock gates drive pads and stay off the tree.
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set to_pad 0
+  foreach iterm [$gated getITerms] {
+    if {[string match PAD* [[[$iterm getInst] getMaster] getType]]} {
+      set to_pad 1
+    }
+  }
+  if {!$to_pad} {
+    lappend tree_nets [$gated getName]
+  }
+}
 puts "cts: trees on $tree_nets"
 
 # Liberty limits every fanout to 8, clock nets too, so a leaf cluster holds
@@ -175,7 +194,91 @@ report_clock_latency -clock clk > $build/cts_latency.rpt
 
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 0.05
+
+# Track inputs short of hold
+# Hold repair delays the first driver of a failing path that has a failing
+# load. For a track input that was the chip register itself whenever its
+# other loads hung behind one fanout buffer: hold3573 (0.68 ns) at
+# cfg_track_reset[2] also delayed the setup path to buf_req[3], which fell
+# to +0.108 ns (run R33). A track input that misses hold here, and whose
+# buffer chain also feeds a load within 1 ns of missing setup, gets a
+# buffer of its own at the output of the cell that drives the chain, so
+# that the delay lands on the branch to the pin alone.
+set hold_margin   0.05
+set setup_nearby  1.0
+set branch_master [[ord::get_db] findMaster sg13g2_buf_4]
+set branched {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[[$inst getMaster] getName] ne "track"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set slack [get_property [get_pins $pin_name] slack_min]
+    if {$slack eq "INF" || $slack >= $hold_margin} {
+      continue
+    }
+
+    # Buffer chain up to its driver, and the setup slack of its other loads
+    set net [$iterm getNet]
+    set on_chain $iterm
+    set chain {}
+    set sibling_setup INF
+    while {1} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || $load eq $on_chain} {
+          continue
+        }
+        set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        set load_slack [get_property [get_pins $load_name] slack_max]
+        if {$load_slack ne "INF" && ($sibling_setup eq "INF" || $load_slack < $sibling_setup)} {
+          set sibling_setup $load_slack
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      lappend chain [$driver getInst]
+      set on_chain [[$driver getInst] findITerm A]
+      set net [$on_chain getNet]
+    }
+    if {$driver eq "NULL" || [$net isDoNotTouch] || $sibling_setup eq "INF" || $sibling_setup >= $setup_nearby} {
+      continue
+    }
+    set name [string map {/ _ [ _ ] _} $pin_name]
+    set branch [odb::dbNet_create $block hold_branch_${name}]
+    set buffer [odb::dbInst_create $block $branch_master hold_branch_${name}]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $iterm disconnect
+    $iterm connect $branch
+    lassign [[$driver getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    # Buffers of the old chain that now drive nothing
+    foreach old $chain {
+      set output [[$old findITerm X] getNet]
+      if {$output ne "NULL" && [$output getITermCount] == 1 && [$output getBTermCount] == 0} {
+        odb::dbInst_destroy $old
+        odb::dbNet_destroy $output
+      }
+    }
+    lappend branched [format "%-28s hold %7.3f ns, setup of a load beside it %7.3f ns" $pin_name $slack $sibling_setup]
+  }
+}
+global_connect
+puts "cts: [llength $branched] track inputs short of hold get a branch of their own"
+foreach line $branched {
+  puts "cts:   $line"
+}
+estimate_parasitics -placement
+
+repair_timing -hold -hold_margin $hold_margin
 chip_pull_into_rows
 detailed_placement
 check_placement -verbose
