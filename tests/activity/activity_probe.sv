@@ -131,3 +131,10 @@ module activity_probe;
 endmodule
 
 bind moorhen_bb_tb activity_probe u_activity_probe ();
+
+// Every clock gate of the design, wherever the RTL places it
+bind clock_gate gate_counter u_gate_counter (
+  .clk         (clk),
+  .enable      (enable),
+  .test_enable (test_enable)
+);
