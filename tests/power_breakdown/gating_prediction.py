@@ -391,7 +391,7 @@ def main():
     lines += [""] + textwrap.wrap(
         f"Predicted chip power {predicted:.3f} mW against the target of {args.target_mw:.3f} mW "
         f"({verdict} it by {abs(args.target_mw - predicted):.3f} mW). R33 signed off {chip['power_mw']:.3f} mW. "
-        f"No gate removes the floor of {floor * 1e3:.3f} mW: the pads, the clock trunk, the free-running "
+        f"The gates of this netlist leave {floor * 1e3:.3f} mW untouched: the pads, the clock trunk, the free-running "
         f"registers with their tree share, and the logic and SRAMs.",
         100) + [""]
 
