@@ -53,19 +53,29 @@ clock_tree_synthesis \
 # Clocking it from the root buffer, ahead of the leaf levels, gives the
 # capture registers that insertion delay back and widens the hold window at
 # the macro's inputs, whose address and data paths have slack to spare.
+# The builder gives the clock gates a tree of their own beside the
+# registers' (clkbuf_regs_*), so the register tree's root is looked up by
+# that name when there are two.
 set clock_net [[$block findBTerm clk] getNet]
 set root_nets {}
+set register_roots {}
 foreach iterm [$clock_net getITerms] {
   if {[$iterm isInputSignal]} {
     foreach output [[$iterm getInst] getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend root_nets [$output getNet]
+        if {[string match clkbuf_regs_* [[$iterm getInst] getName]]} {
+          lappend register_roots [$output getNet]
+        }
       }
     }
   }
 }
+if {[llength $root_nets] > 1} {
+  set root_nets $register_roots
+}
 if {[llength $root_nets] != 1} {
-  error "expected one root buffer on clk, found [llength $root_nets]"
+  error "expected one root buffer of the register tree on clk, found [llength $root_nets]"
 }
 set macro_clock_net [lindex $root_nets 0]
 foreach iterm $macro_clock_pins {

@@ -70,20 +70,21 @@ foreach inst $plain {
 
 # Scan enable to every scan flop
 # Until the chains are stitched after placement, each flop's scan input takes
-# its own output, so that every pin is driven and timed.
+# its own output, so that every pin is driven and timed. Clock gates have a
+# scan enable too, which the RTL ties to scan_en, but no scan data pin.
 set scan_enable [$block findNet scan_en]
 set scan_count 0
 foreach inst [$block getInsts] {
-  set enable [$inst findITerm SCE]
-  if {$enable eq "NULL"} {
+  set scan_data [$inst findITerm SCD]
+  if {$scan_data eq "NULL"} {
     continue
   }
-  $enable connect $scan_enable
+  [$inst findITerm SCE] connect $scan_enable
   set output [$inst findITerm Q]
   if {[$output getNet] eq "NULL"} {
     $output connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
   }
-  [$inst findITerm SCD] connect [$output getNet]
+  $scan_data connect [$output getNet]
   incr scan_count
 }
 
