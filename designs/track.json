@@ -3,6 +3,7 @@
   "files": [
     "rtl/sram_256x32.sv",
     "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
     "rtl/crc16_ccitt.sv",
     "rtl/whitener.sv",
     "rtl/rf_rx.sv",
@@ -35,7 +36,6 @@
     "top": "moorhen_bb_tb",
     "files": [
       "rtl/sync_2ff.sv",
-      "rtl/clock_gate.sv",
       "rtl/clock_mux.sv",
       "rtl/sram_512x32.sv",
       "rtl/crc16_nibble.sv",

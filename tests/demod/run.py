@@ -24,6 +24,10 @@ BUILD = os.path.join(ROOT, "build", "demod")
 MODULES = ["rf_rx", "chan_filter", "freq_disc", "timing_rec", "slicer",
            "sync_corr"]
 RTL = [os.path.join(ROOT, "rtl", name + ".sv") for name in MODULES]
+CELLS = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref",
+                     "sg13g2_stdcell", "verilog")
+GATE = [os.path.join(CELLS, "sg13g2_udp.v"), os.path.join(CELLS, "sg13g2_stdcell.v"),
+        os.path.join(ROOT, "rtl", "clock_gate.sv")]
 TAPS_ALL = list(range(demod.TAPS_MIN, demod.TAPS_MAX + 1))
 THREADS = 3
 
@@ -173,8 +177,11 @@ def lint():
         settings = [["-GTAPS=%d" % taps] for taps in TAPS_ALL] \
             if name == "chan_filter" else [[]]
         for extra in settings:
+            # The parser warns of the kit's specify blocks before any
+            # waiver file applies
             code, text = run(["verilator", "--lint-only", "-Wall",
-                              "--top-module", name] + extra + [waivers, path],
+                              "-Wno-SPECIFYIGN", "--top-module", name] + extra
+                             + [waivers] + GATE + [path],
                              os.path.join(BUILD, "lint.log"))
             if code != 0 or "%Warning" in text or "%Error" in text:
                 failures.append("lint %s %s" % (name, " ".join(extra)))
@@ -193,7 +200,7 @@ def simulate(taps, seed):
                       "-Wno-fatal", "--timescale", "1ns/1ps",
                       "-j", str(THREADS), "--top-module", "demod_tb",
                       "-GTAPS=%d" % taps, "-Mdir", os.path.join(folder, "obj")]
-                     + RTL + [os.path.join(HERE, "demod_tb.sv")],
+                     + GATE + RTL + [os.path.join(HERE, "demod_tb.sv")],
                      os.path.join(folder, "build.log"))
     if code != 0:
         return False, ["TAPS %d: build failed, see %s/build.log" % (taps, folder)], None

@@ -4,8 +4,9 @@
 
 `verilator_config
 
-// Kit SRAM models
+// Kit SRAM and cell models
 lint_off -file "*/sg13g2_sram/verilog/*"
+lint_off -file "*/sg13g2_stdcell/verilog/*"
 
 // Scan ports are connected by the flow's scan stitching
 lint_off -rule UNUSEDSIGNAL -file "*rtl/track.sv" -match "*scan_in*"
