@@ -7,6 +7,7 @@ module chan_filter #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              align,
   input  logic              sample_valid,
   input  logic signed [5:0] sample_i,
@@ -122,16 +123,36 @@ module chan_filter #(
   endfunction
 
   // ========================================================================
+  // Clock gate
+  // ========================================================================
+
+  logic              clock_enable;
+  logic              gated_clk;
+  logic              active;
+  logic              product_valid;
+  logic              acc_done;
+
+  // filt_valid is in the enable for its own clearing edge
+  assign clock_enable = sample_valid | align | active | product_valid
+                      | acc_done | filt_valid;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // ========================================================================
   // Delay line and sequencer
   // ========================================================================
 
   logic signed [5:0] line_i [TAPS];
   logic signed [5:0] line_q [TAPS];
   logic [4:0]        fill;
-  logic              active;
   logic [3:0]        cycle;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (sample_valid) begin
       line_i[0] <= sample_i;
       line_q[0] <= sample_q;
@@ -143,7 +164,7 @@ module chan_filter #(
   end
 
   // Taps at or beyond fill still hold the previous burst and read as zero
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill   <= 5'd0;
       active <= 1'b0;
@@ -169,7 +190,6 @@ module chan_filter #(
   // Each product keeps its top 10 of 12 bits; the rounding constant also
   // makes up the mean loss of 3/8 of a unit per product
   logic signed [9:0] product [8];
-  logic              product_valid;
   logic [3:0]        product_cycle;
 
   for (genvar mult = 0; mult < 8; mult++) begin : g_mult
@@ -197,7 +217,7 @@ module chan_filter #(
 
       assign full = pair_data[cycle[3:1]] * coef[cycle];
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge gated_clk) begin
         value <= 10'(full >>> 2);
       end
 
@@ -207,7 +227,7 @@ module chan_filter #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       product_cycle <= 4'd0;
@@ -227,7 +247,6 @@ module chan_filter #(
   logic signed [11:0] add_q;
   logic signed [11:0] acc_i;
   logic signed [11:0] acc_q;
-  logic               acc_done;
 
   // Partial sums may wrap; the full sum of every table fits 12 bits.
   // pair_sum[0] and pair_sum[1] also serve cycle 14.
@@ -249,13 +268,14 @@ module chan_filter #(
   end
 
   // Idle cycles add garbage after the output has been taken; the first
-  // product of the next sample starts over
-  always_ff @(posedge clk) begin
+  // product of the next sample starts over, so the gate may leave the
+  // products, product_cycle and these sums stale while idle.
+  always_ff @(posedge gated_clk) begin
     acc_i <= ((product_cycle == 4'd0) ? 12'(ROUND) : acc_i) + add_i;
     acc_q <= ((product_cycle == 4'd0) ? 12'(ROUND) : acc_q) + add_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_done <= 1'b0;
     end else begin
@@ -279,7 +299,7 @@ module chan_filter #(
     return scaled[6:0];
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       filt_valid <= 1'b0;
     end else begin
@@ -287,7 +307,7 @@ module chan_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (acc_done) begin
       filt_i <= saturate(acc_i);
       filt_q <= saturate(acc_q);

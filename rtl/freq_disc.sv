@@ -5,6 +5,7 @@
 module freq_disc (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              align,
   input  logic              filt_valid,
   input  logic signed [6:0] filt_i,
@@ -23,6 +24,18 @@ module freq_disc (
   logic signed [14:0] first_product;
   logic signed [14:0] difference;
   logic signed [11:0] scaled;
+  logic               clock_enable;
+  logic               gated_clk;
+
+  // Clock gate
+  assign clock_enable = filt_valid | align | second | done | freq_valid;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // The previous sample is stored turned by +45 degrees and scaled by
   // sqrt(2), as (I - Q, I + Q). The IF advances the phase by 46 degrees per
@@ -32,7 +45,7 @@ module freq_disc (
   assign operand_a = second ? filt_i : filt_q;
   assign operand_b = second ? last_q : last_i;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       second     <= 1'b0;
       done       <= 1'b0;
@@ -44,7 +57,7 @@ module freq_disc (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_i <= '0;
       last_q <= '0;
@@ -62,7 +75,9 @@ module freq_disc (
   assign difference = first_product - product;
   assign scaled     = 12'(difference >>> 3);
 
-  // Each register is read in the cycle after its load only
+  // Each register is read in the cycle after its load only. They stay on
+  // clk because freq is a port that changes in every cycle, and a gate
+  // would change it outside freq_valid.
   always_ff @(posedge clk) begin
     product       <= operand_a * operand_b;
     first_product <= product;

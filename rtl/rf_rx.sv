@@ -5,6 +5,7 @@
 module rf_rx (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       capture_strobe,
   input  logic       launch_strobe,
   input  logic [3:0] rxd,
@@ -21,8 +22,10 @@ module rf_rx (
   logic [3:0] nibble0_q;
   logic [3:0] nibble1_q;
   logic       consume;
+  logic       clock_enable;
+  logic       gated_clk;
 
-  // Port register
+  // Port register. It stays on clk to keep the radio input timing as it was.
   always_ff @(posedge clk) begin
     if (capture_strobe) begin
       rxd_q <= rxd;
@@ -34,7 +37,17 @@ module rf_rx (
   // starts at 1 and the third capture is nibble 0.
   assign consume = launch_strobe & ~align;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock gate
+  assign clock_enable = launch_strobe | align | sample_valid;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       nibble_index <= 2'd0;
       primed       <= 1'b0;
@@ -57,7 +70,7 @@ module rf_rx (
   end
 
   // Sample assembly
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (consume) begin
       if (nibble_index == 2'd0) begin
         nibble0_q <= rxd_q;

@@ -5,6 +5,7 @@
 module slicer (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              align,
   input  logic              soft_valid,
   input  logic signed [9:0] soft_value,
@@ -24,6 +25,21 @@ module slicer (
   logic signed [10:0] lead_q;
   logic [2:0]         idle;
   logic signed [9:0]  next_offset;
+  logic               clock_enable;
+  logic               gated_clk;
+
+  // ========================================================================
+  // Clock gate
+  // ========================================================================
+
+  assign clock_enable = soft_valid | align | bit_valid;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // ========================================================================
   // Decision
@@ -35,7 +51,7 @@ module slicer (
   assign pair     = ((11'(soft_value) + 11'(last)) >>> 1) - 11'(offset);
   assign decision = ~lead[10];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       bit_valid <= 1'b0;
       bit_value <= 1'b0;
@@ -56,8 +72,9 @@ module slicer (
     end
   end
 
-  // Read in the bit_valid cycle only, when the offset is updated
-  always_ff @(posedge clk) begin
+  // Read in the bit_valid cycle only, when the offset is updated. Gated
+  // while idle, they hold stale sums that no output sees.
+  always_ff @(posedge gated_clk) begin
     pair_q <= pair;
     lead_q <= lead;
   end
@@ -78,7 +95,7 @@ module slicer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       offset <= '0;
       idle   <= '0;

@@ -5,6 +5,7 @@
 module sync_corr (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       align,
   input  logic       bit_valid,
   input  logic       bit_value,
@@ -23,13 +24,26 @@ module sync_corr (
   logic [4:0]  position;
   logic [3:0]  distance;
   logic        mismatch;
+  logic        clock_enable;
+  logic        gated_clk;
+
+  // done and out_valid are in the enable for their own clearing edges, and
+  // sync_found only ever sets together with out_valid
+  assign clock_enable = bit_valid | align | busy | done | out_valid;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // Bits arrive at least 90 cycles apart, so the distance is counted one
   // bit per cycle: the window turns once around in 32 cycles while its top
   // bit is compared with the sync word, oldest bit first
   assign mismatch = window[31] ^ SYNC_WORD[5'd31 - position];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       window   <= '0;
       busy     <= 1'b0;
@@ -63,7 +77,7 @@ module sync_corr (
   end
 
   // Output registers; the window has turned back, so window[0] is the new bit
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       sync_found <= 1'b0;
       out_valid  <= 1'b0;

@@ -5,6 +5,7 @@
 module timing_rec (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              align,
   input  logic              freq_valid,
   input  logic signed [9:0] freq,
@@ -16,6 +17,25 @@ module timing_rec (
   // 7.8333 / 2 = 3.918 samples.
   localparam logic [10:0] TIME_ONE = 11'd256;
   localparam logic [10:0] HALF_BIT = 11'd1003;
+
+  // ========================================================================
+  // Clock gate
+  // ========================================================================
+
+  logic       clock_enable;
+  logic       gated_clk;
+  logic [5:0] stage;
+  logic       loop_update;
+
+  // A point runs through the six stage bits and then the loop update
+  assign clock_enable = freq_valid | align | (|stage) | loop_update;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
 
   // ========================================================================
   // Sample history and NCO
@@ -30,14 +50,13 @@ module timing_rec (
   logic [10:0]        countdown;
   logic [10:0]        next_countdown;
   logic [3:0]         mu;
-  logic [5:0]         stage;
 
   // The interpolation point lies between base and after; delta_in, delta
   // and delta_out are the differences into, over and out of that interval
   assign delta     = 11'(after) - 11'(base);
   assign delta_out = 11'(newest) - 11'(after);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       base     <= '0;
       after    <= '0;
@@ -60,7 +79,7 @@ module timing_rec (
   // stage[n] marks cycle n + 1 of its computation
   assign next_countdown = countdown - TIME_ONE;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
       mu    <= '0;
@@ -90,19 +109,20 @@ module timing_rec (
   // Piecewise-parabolic coefficients (alpha = 1/2), both doubled. The
   // history holds still between strobes, so these registers and the
   // multiplier run freely and each stage reads what the one before left:
-  // curve x mu in stage 1, partial x mu in stage 3.
+  // curve x mu in stage 1, partial x mu in stage 3. What they hold while
+  // the gate is shut is never read, since stage 1 starts from the history.
   assign curve_next = 12'(delta_out) - 12'(delta_in);
   assign operand    = stage[3] ? partial : 14'(curve);
   assign sum        = 13'(base) + 13'(product >>> 5);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     curve   <= curve_next;
     slope   <= 13'(delta) + 13'(delta) - 13'(curve_next);
     product <= operand * $signed({1'b0, mu});
     partial <= 14'(product >>> 4) + 14'(slope);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (stage[4]) begin
       if (sum > 13'sd511) begin
         value <= 10'sd511;
@@ -136,7 +156,7 @@ module timing_rec (
                    + 10'(last_centre[9] ? ~last_centre : last_centre);
   assign deviation = 12'(middle) + 12'(middle) - 12'(value) - 12'(last_centre);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       centre      <= 1'b0;
       last_centre <= '0;
@@ -160,9 +180,10 @@ module timing_rec (
     end
   end
 
-  // Read by the loop in the cycle after stage 5 only; middles give no error.
+  // Read by the loop in the cycle after stage 5 only, so they may go stale
+  // while the gate is shut; middles give no error.
   // The gain is 2^(7 - p) for a level of top bit p, p within 4..8.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!centre) begin
       error <= '0;
     end else if (value < last_centre) begin
@@ -189,7 +210,6 @@ module timing_rec (
 
   logic signed [15:0] scaled;
   logic signed [7:0]  correction;
-  logic               loop_update;
 
   // Proportional loop: the bit clock of the sender is within a few ppm of
   // this one, which moves the phase far less than a sample over a frame.
@@ -206,7 +226,7 @@ module timing_rec (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_update <= 1'b0;
       countdown   <= HALF_BIT;

@@ -190,6 +190,7 @@ module track #(
   rf_rx u_rf_rx (
     .clk            (clk),
     .rst_n          (func_rst_n),
+    .scan_en        (scan_en),
     .capture_strobe (capture_strobe),
     .launch_strobe  (launch_strobe),
     .rxd            (rf_rxd),
@@ -205,6 +206,7 @@ module track #(
   ) u_chan_filter (
     .clk          (clk),
     .rst_n        (func_rst_n),
+    .scan_en      (scan_en),
     .align        (align),
     .sample_valid (sample_valid),
     .sample_i     (sample_i),
@@ -217,6 +219,7 @@ module track #(
   freq_disc u_freq_disc (
     .clk        (clk),
     .rst_n      (func_rst_n),
+    .scan_en    (scan_en),
     .align      (align),
     .filt_valid (filt_valid),
     .filt_i     (filt_i),
@@ -228,6 +231,7 @@ module track #(
   timing_rec u_timing_rec (
     .clk        (clk),
     .rst_n      (func_rst_n),
+    .scan_en    (scan_en),
     .align      (align),
     .freq_valid (freq_valid),
     .freq       (freq),
@@ -238,6 +242,7 @@ module track #(
   slicer u_slicer (
     .clk        (clk),
     .rst_n      (func_rst_n),
+    .scan_en    (scan_en),
     .align      (align),
     .soft_valid (soft_valid),
     .soft_value (soft_value),
@@ -248,6 +253,7 @@ module track #(
   sync_corr u_sync_corr (
     .clk        (clk),
     .rst_n      (func_rst_n),
+    .scan_en    (scan_en),
     .align      (align),
     .bit_valid  (bit_valid),
     .bit_value  (bit_value),

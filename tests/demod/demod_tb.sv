@@ -26,6 +26,7 @@ module demod_tb #(
   logic       rx_enable = 1'b0;
   logic       search = 1'b0;
   logic [2:0] threshold = 3'd2;
+  logic       scan_en = 1'b0;
 
   always @(posedge clk) begin
     phase_count    <= (phase_count == 3'd4) ? 3'd0 : phase_count + 3'd1;
@@ -52,6 +53,7 @@ module demod_tb #(
   rf_rx u_rf_rx (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .capture_strobe (capture_strobe),
     .launch_strobe  (launch_strobe),
     .rxd            (rxd),
@@ -67,6 +69,7 @@ module demod_tb #(
   ) u_chan_filter (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .align        (align),
     .sample_valid (sample_valid),
     .sample_i     (sample_i),
@@ -79,6 +82,7 @@ module demod_tb #(
   freq_disc u_freq_disc (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .align      (align),
     .filt_valid (filt_valid),
     .filt_i     (filt_i),
@@ -90,6 +94,7 @@ module demod_tb #(
   timing_rec u_timing_rec (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .align      (align),
     .freq_valid (freq_valid),
     .freq       (freq),
@@ -100,6 +105,7 @@ module demod_tb #(
   slicer u_slicer (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .align      (align),
     .soft_valid (soft_valid),
     .soft_value (soft_value),
@@ -110,6 +116,7 @@ module demod_tb #(
   sync_corr u_sync_corr (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .align      (align),
     .bit_valid  (bit_valid),
     .bit_value  (bit_value),
