@@ -5,6 +5,7 @@
 module cfg_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Host register port
   input  logic        reg_write,
@@ -91,10 +92,36 @@ module cfg_regs (
   assign write_control = reg_write && (reg_addr == ADDR_CONTROL);
 
   // ------------------------------------------------------------------------
+  // Clock gates
+  // ------------------------------------------------------------------------
+
+  logic register_enable;
+  logic register_clk;
+  logic read_clk;
+
+  // The seven status and self-clearing flops share this gate, being too few for one of their own
+  assign register_enable = reg_write || link_reset_written || cfg_mbist_start
+                        || sched_overrun || packet_error || mbist_refused_pulse || mbist_done_pulse;
+
+  clock_gate u_register_gate (
+    .clk         (clk),
+    .enable      (register_enable),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (reg_read),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  // ------------------------------------------------------------------------
   // Read-write registers
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_run            <= 1'b0;
       irq_enable_q       <= 4'h0;
@@ -129,7 +156,7 @@ module cfg_regs (
   end
 
   // MBIST leaves test patterns in the tables, so its end wins over a host write
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       tables_valid_q <= 1'b0;
     end else if (mbist_done_pulse) begin
@@ -146,7 +173,7 @@ module cfg_regs (
   // Self-clearing control bits
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       link_reset_written <= 1'b0;
       cfg_mbist_start    <= 1'b0;
@@ -164,7 +191,7 @@ module cfg_regs (
   assign irq_clear  = (reg_write && reg_addr == ADDR_IRQ_STATUS) ? reg_wdata[3:0] : 4'h0;
 
   // An event in the cycle of a clearing write stays set
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status_q <= 4'h0;
     end else begin
@@ -205,7 +232,7 @@ module cfg_regs (
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (reg_read) begin
       reg_rdata <= read_value;
     end

@@ -5,6 +5,7 @@
 module mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Start request and its conditions
   input  logic        cfg_mbist_start,
@@ -48,6 +49,24 @@ module mbist_ctrl (
   logic [7:0]  result_fail_q;
 
   // ------------------------------------------------------------------------
+  // Controller clock gate
+  // ------------------------------------------------------------------------
+
+  logic control_enable;
+  logic control_clk;
+
+  // While idle the step counter holds instead of counting. Every state that reads it
+  // sets it on entry, so the difference never reaches an output.
+  assign control_enable = cfg_mbist_start || mbist_busy || mbist_done_pulse || mbist_refused_pulse;
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  // ------------------------------------------------------------------------
   // Start conditions
   // ------------------------------------------------------------------------
 
@@ -61,7 +80,7 @@ module mbist_ctrl (
 
   // Step times in cycles: quiesce at 0, enable at 2, start at 4. At the end the
   // collars register enable once more, so quiesce falls 3 cycles after enable.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q             <= S_IDLE;
       step_count_q        <= 3'd0;
@@ -147,7 +166,7 @@ module mbist_ctrl (
   // ------------------------------------------------------------------------
 
   // Counts every busy cycle, saturating
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count_q <= 16'd0;
     end else if (accept) begin

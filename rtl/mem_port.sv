@@ -8,6 +8,7 @@ module mem_port #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Host master
   input  logic                  h_req,
@@ -38,12 +39,37 @@ module mem_port #(
   output logic                  bist_fail
 );
 
+  logic       host_owner_q;
+  logic       unit_owner_q;
+  logic       sram_wen_q;
+  logic       sram_ren_q;
+  logic [2:0] host_read_q;
+  logic [2:0] unit_read_q;
+
+  // ------------------------------------------------------------------------
+  // Port clock gate
+  // ------------------------------------------------------------------------
+
+  logic port_enable;
+  logic port_clk;
+
+  // The write and read enables stand for men, which quiesce can hold low while they are set
+  assign port_enable = h_req || m_req
+                    || host_owner_q || unit_owner_q
+                    || sram_wen_q || sram_ren_q
+                    || (host_read_q != 3'd0) || (unit_read_q != 3'd0);
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
   // ------------------------------------------------------------------------
   // Lock arbiter
   // ------------------------------------------------------------------------
 
-  logic host_owner_q;
-  logic unit_owner_q;
   logic owner_released;
   logic host_wins;
   logic unit_wins;
@@ -52,7 +78,7 @@ module mem_port #(
   assign host_wins      = h_req && (HOST_FIRST || !m_req);
   assign unit_wins      = m_req && (!HOST_FIRST || !h_req);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_owner_q <= 1'b0;
       unit_owner_q <= 1'b0;
@@ -84,13 +110,11 @@ module mem_port #(
   assign select_wdata = host_owner_q ? h_wdata : m_wdata;
 
   logic                  sram_men_q;
-  logic                  sram_wen_q;
-  logic                  sram_ren_q;
   logic [ADDR_WIDTH-1:0] sram_addr_q;
   logic [31:0]           sram_din_q;
 
   // Quiesce gates the enable register's D input to keep test logic off the macro pin
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_men_q <= 1'b0;
       sram_wen_q <= 1'b0;
@@ -102,7 +126,7 @@ module mem_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (select_en) begin
       sram_addr_q <= select_addr;
       sram_din_q  <= select_wdata;
@@ -113,10 +137,7 @@ module mem_port #(
   // Read return
   // ------------------------------------------------------------------------
 
-  logic [2:0] host_read_q;
-  logic [2:0] unit_read_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       host_read_q <= '0;
       unit_read_q <= '0;
@@ -180,6 +201,7 @@ module mem_port #(
     end
   endgenerate
 
+  // The collar keeps the free-running clock, since the port enable has no term of the BIST sequence
   mbist_collar #(
     .ADDR_WIDTH (ADDR_WIDTH)
   ) u_collar (

@@ -335,6 +335,7 @@ module moorhen_bb (
   cfg_regs u_cfg_regs (
     .clk                 (clk_core),
     .rst_n               (clk_rst_n),
+    .scan_en             (scan_en_core),
     .reg_write           (reg_write),
     .reg_read            (reg_read),
     .reg_addr            (reg_addr),
@@ -370,6 +371,7 @@ module moorhen_bb (
   mbist_ctrl u_mbist_ctrl (
     .clk                 (clk_core),
     .rst_n               (clk_rst_n),
+    .scan_en             (scan_en_core),
     .cfg_mbist_start     (cfg_mbist_start),
     .cfg_mbist_inject    (cfg_mbist_inject),
     .cfg_run             (cfg_run),
@@ -439,6 +441,7 @@ module moorhen_bb (
   pd_mover u_pd_mover (
     .clk               (clk_core),
     .rst_n             (clk_rst_n),
+    .scan_en           (scan_en_core),
     .cfg_track_reset   (cfg_track_reset),
     .sched_cycle_count (sched_cycle_count),
     .copy_valid        (copy_valid),
@@ -478,6 +481,7 @@ module moorhen_bb (
   ) u_hop_table (
     .clk          (clk_core),
     .rst_n        (clk_rst_n),
+    .scan_en      (scan_en_core),
     .h_req        (table_h_req),
     .h_grant      (table_h_grant),
     .h_en         (table_h_en),
@@ -509,6 +513,7 @@ module moorhen_bb (
   ) u_pimg_in (
     .clk          (clk_core),
     .rst_n        (clk_rst_n),
+    .scan_en      (scan_en_core),
     .h_req        (image_in_h_req),
     .h_grant      (image_in_h_grant),
     .h_en         (image_in_h_en),
@@ -539,6 +544,7 @@ module moorhen_bb (
   ) u_pimg_out (
     .clk          (clk_core),
     .rst_n        (clk_rst_n),
+    .scan_en      (scan_en_core),
     .h_req        (image_out_h_req),
     .h_grant      (image_out_h_grant),
     .h_en         (image_out_h_en),

@@ -5,6 +5,7 @@
 module pd_mover (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // Configuration and status
   input  logic [4:0]          cfg_track_reset,
@@ -58,6 +59,7 @@ module pd_mover (
     MOVE_BUF_WRITE
   } move_t;
 
+  logic            unit_clk;
   move_t           state_q;
   logic [2:0]      track_q;
 
@@ -108,7 +110,7 @@ module pd_mover (
   assign start_copy    = (state_q == MOVE_IDLE) && pick_valid && pending_q[pick];
   assign start_refresh = (state_q == MOVE_IDLE) && pick_valid && !pending_q[pick];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q       <= '0;
       window_q        <= '0;
@@ -172,7 +174,7 @@ module pd_mover (
 
   // A track reset ends the transfer at once. A copy's image write no longer involves
   // the track and always finishes, to avoid a torn record in the input image.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q  <= MOVE_IDLE;
       track_q  <= '0;
@@ -276,7 +278,7 @@ module pd_mover (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (start_copy) begin
       slot_q    <= copy_slot[pick];
       parity_q  <= copy_parity[pick];
@@ -338,7 +340,7 @@ module pd_mover (
   end
 
   // The record buffer moves on one cycle after a write leaves, off the arbitration path
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       buf_req       <= '0;
       buf_write_q   <= 1'b0;
@@ -354,7 +356,7 @@ module pd_mover (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (buf_issue) begin
       buf_addr_q  <= buf_area | {5'd0, buf_word};
       buf_wdata_q <= data_q[0];
@@ -385,6 +387,33 @@ module pd_mover (
   assign out_req  = (state_q == MOVE_OUT_WAIT) || (state_q == MOVE_OUT_READ);
   assign out_en   = (state_q == MOVE_OUT_READ) && !track_reset;
   assign out_addr = {track_q, slot_q, issue_q[2:0]};
+
+  // ------------------------------------------------------------------------
+  // Unit clock gate
+  // ------------------------------------------------------------------------
+
+  logic [4:0] refresh_left;
+  logic       unit_enable;
+
+  always_comb begin
+    for (int track = 0; track < 5; track++) begin
+      refresh_left[track] = window_q[track] && !refresh_count_q[track][3];
+    end
+  end
+
+  // The first idle cycle clears word_q, which reaches in_addr. A track reset also clears a
+  // window whose refreshes are done, which no output shows, but the term keeps window_q exact.
+  assign unit_enable = (state_q != MOVE_IDLE) || (word_q != 4'd0)
+                    || (pending_q != 5'd0) || (refresh_left != 5'd0)
+                    || (copy_valid != 5'd0) || (refresh_open != 5'd0) || (refresh_close != 5'd0)
+                    || ((cfg_track_reset & window_q) != 5'd0);
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
 
   // ------------------------------------------------------------------------
   // Assertions
