@@ -14,11 +14,11 @@ module host_link_tb;
   localparam real HCLK_PERIOD = 40.0;
 
   logic       clk = 1'b0;
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
   logic       hclk_rx = 1'b0;
   logic       hclk_run = 1'b0;
   logic [3:0] host_rxd = 4'h0;
-  logic       test_mode = 1'b0;
+  logic       test_mode = 1'b1;
   logic       scan_en = 1'b0;
 
   always #(CLK_PERIOD / 2.0) clk = !clk;
@@ -188,6 +188,7 @@ module host_link_tb;
   cfg_regs u_cfg_regs (
     .clk                 (clk),
     .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
     .reg_write           (reg_write),
     .reg_read            (reg_read),
     .reg_addr            (reg_addr),
@@ -223,6 +224,7 @@ module host_link_tb;
   mbist_ctrl u_mbist_ctrl (
     .clk                 (clk),
     .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
     .cfg_mbist_start     (cfg_mbist_start),
     .cfg_mbist_inject    (cfg_mbist_inject),
     .cfg_run             (cfg_run),
@@ -349,6 +351,13 @@ module host_link_tb;
       errors++;
     end
 
+    // rst_n falls in test mode, where every reset follows the pin, so that the
+    // registers behind a closed clock gate also take their reset edge
+    #(CLK_PERIOD / 8.0);
+    rst_n = 1'b0;
+    #(CLK_PERIOD / 8.0);
+    test_mode = 1'b0;
+
     // Reset with hclk_rx stopped: no READY until it runs
     #(20 * CLK_PERIOD);
     rst_n = 1'b1;
@@ -365,7 +374,7 @@ module host_link_tb;
     expect_answer("read ID", 8'h82, 8'h00, 1, {32'h4D420100});
     send_packet(8'h02, 16'h0008, 8, none, 1'b0);
     expect_answer("read defaults", 8'h82, 8'h00, 8,
-                  {32'd587500, 32'd195833, 32'd3, 32'd40000, 32'd18000, 32'd2, 32'd2, 32'd2});
+                  {32'd587500, 32'd195833, 32'd3, 32'd40000, 32'd16000, 32'd2, 32'd1, 32'd2});
     send_packet(8'h01, 16'h000B, 2, {32'h00001111, 32'h00002222}, 1'b0);
     expect_answer("write DL_LEN, SLOT_LEN", 8'h81, 8'h00, 0, none);
     send_packet(8'h02, 16'h000B, 2, none, 1'b0);

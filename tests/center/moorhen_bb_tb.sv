@@ -10,8 +10,8 @@ module moorhen_bb_tb;
   localparam real HCLK_PERIOD = 40.0;
 
   logic       clk = 1'b0;
-  logic       rst_n = 1'b0;
-  logic       test_mode = 1'b0;
+  logic       rst_n = 1'b1;
+  logic       test_mode = 1'b1;
   logic       scan_en = 1'b0;
   logic       hclk_rx = 1'b0;
   logic       hclk_run = 1'b0;
@@ -86,6 +86,13 @@ module moorhen_bb_tb;
     cycles = 0;
     words  = {32'h01234567, 32'h89ABCDEF, 32'hFEDCBA98, 32'h76543210,
               32'hA5A5A5A5, 32'h5A5A5A5A, 32'h00000000, 32'hFFFFFFFF};
+
+    // rst_n falls in test mode, where every reset follows the pin, so that the
+    // registers behind a closed clock gate also take their reset edge
+    #(CLK_PERIOD / 8.0);
+    rst_n = 1'b0;
+    #(CLK_PERIOD / 8.0);
+    test_mode = 1'b0;
 
     #(10 * CLK_PERIOD);
     rst_n = 1'b1;

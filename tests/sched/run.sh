@@ -20,6 +20,7 @@ verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   -DFUNCTIONAL --top-module sched_tb -Mdir "$out/obj" -o sched_tb \
   "$rtl/slot_timer.sv" "$rtl/table_prefetch.sv" "$rtl/slot_sched.sv" "$rtl/pd_mover.sv" \
   "$rtl/mem_port.sv" "$rtl/mbist_collar.sv" "$rtl/sram_256x32.sv" "$rtl/sram_512x32.sv" \
+  "$rtl/clock_gate.sv" tests/center/cell_models.sv \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   tests/sched/track_standin.sv tests/sched/sched_tb.sv > "$out/build.log" 2>&1 \

@@ -159,6 +159,7 @@ module sched_tb;
   pd_mover u_mover (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .cfg_track_reset   (cfg_track_reset),
     .sched_cycle_count (sched_cycle_count),
     .copy_valid        (copy_valid),
@@ -196,6 +197,7 @@ module sched_tb;
   mem_port #(.ADDR_WIDTH(8), .HOST_FIRST(1'b0)) u_hop_table (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .h_req        (host_req[0]),
     .h_grant      (host_grant[0]),
     .h_en         (host_en[0]),
@@ -223,6 +225,7 @@ module sched_tb;
   mem_port #(.ADDR_WIDTH(9), .HOST_FIRST(1'b1)) u_pimg_in (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .h_req        (host_req[1]),
     .h_grant      (host_grant[1]),
     .h_en         (host_en[1]),
@@ -250,6 +253,7 @@ module sched_tb;
   mem_port #(.ADDR_WIDTH(9), .HOST_FIRST(1'b1)) u_pimg_out (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .h_req        (host_req[2]),
     .h_grant      (host_grant[2]),
     .h_en         (host_en[2]),
