@@ -365,7 +365,7 @@ module host_link_tb;
     expect_answer("read ID", 8'h82, 8'h00, 1, {32'h4D420100});
     send_packet(8'h02, 16'h0008, 8, none, 1'b0);
     expect_answer("read defaults", 8'h82, 8'h00, 8,
-                  {32'd587500, 32'd195833, 32'd3, 32'd40000, 32'd18000, 32'd2, 32'd2, 32'd2});
+                  {32'd587500, 32'd195833, 32'd3, 32'd40000, 32'd16000, 32'd2, 32'd1, 32'd2});
     send_packet(8'h01, 16'h000B, 2, {32'h00001111, 32'h00002222}, 1'b0);
     expect_answer("write DL_LEN, SLOT_LEN", 8'h81, 8'h00, 0, none);
     send_packet(8'h02, 16'h000B, 2, none, 1'b0);
