@@ -396,6 +396,7 @@ module moorhen_bb (
   slot_sched u_slot_sched (
     .clk               (clk_core),
     .rst_n             (clk_rst_n),
+    .scan_en           (scan_en_core),
     .cfg_run           (cfg_run),
     .cfg_tables_valid  (cfg_tables_valid),
     .cfg_cycle_len     (cfg_cycle_len),

@@ -5,6 +5,7 @@
 module slot_sched (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // Configuration
   input  logic                cfg_run,
@@ -83,6 +84,7 @@ module slot_sched (
   slot_timer u_timer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .cfg_run          (cfg_run),
     .cfg_tables_valid (cfg_tables_valid),
     .cfg_cycle_len    (cfg_cycle_len),
@@ -112,6 +114,7 @@ module slot_sched (
   table_prefetch u_prefetch (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (fire_prefetch),
     .slot          (prefetch_slot),
     .subcycle      (subcycle),
@@ -132,6 +135,8 @@ module slot_sched (
   // ------------------------------------------------------------------------
   // Track participation
   // ------------------------------------------------------------------------
+
+  logic schedule_clk;
 
   logic [4:0] active_q;
   logic [4:0] joined_q;
@@ -157,7 +162,7 @@ module slot_sched (
   // cycle earlier, so that the load and the SUB_END follow one decision
   assign join_now = join_pending_q & ~cfg_track_reset;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_d1_q <= '1;
       reset_d2_q <= '1;
@@ -167,7 +172,7 @@ module slot_sched (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_q       <= '0;
       joined_q       <= '0;
@@ -220,7 +225,7 @@ module slot_sched (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_open_q <= '0;
     end else if (fire_ul_open) begin
@@ -289,7 +294,7 @@ module slot_sched (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       retry_needed_q <= '0;
     end else if (fire_dl_start) begin
@@ -303,7 +308,7 @@ module slot_sched (
   // Retry state update
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       retry_count_q   <= '0;
       retry_pending_q <= '0;
@@ -358,7 +363,7 @@ module slot_sched (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       sch_event         <= '0;
       sch_code          <= '0;
@@ -411,6 +416,34 @@ module slot_sched (
       end
     end
   end
+
+  // ------------------------------------------------------------------------
+  // Clock gate
+  // ------------------------------------------------------------------------
+
+  // The verdict entry registers stay on clk, so that no enable term hangs on
+  // the verdict's crossing from the track. The output pulses are in the
+  // enable so that the gate passes the edge that clears them.
+  logic schedule_enable;
+
+  assign schedule_enable = fire_dl_start
+                        || fire_ul_open
+                        || fire_ul_close
+                        || fire_join_load
+                        || fire_sub_end
+                        || (verdict_valid_q != '0)
+                        || (settled != '1)
+                        || (!sched_running && (active_q != '0))
+                        || sched_cycle_start
+                        || ((sch_event | sch_hop_load | sch_ack_load | copy_valid) != '0)
+                        || ((refresh_open | refresh_close) != '0);
+
+  clock_gate u_schedule_gate (
+    .clk         (clk),
+    .enable      (schedule_enable),
+    .test_enable (scan_en),
+    .gated_clk   (schedule_clk)
+  );
 
   // ------------------------------------------------------------------------
   // Assertions

@@ -5,6 +5,7 @@
 module slot_timer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Configuration
   input  logic        cfg_run,
@@ -193,11 +194,6 @@ module slot_timer (
       cycle_wait_q   <= '0;
       cycle_count    <= '0;
       overrun        <= 1'b0;
-      sub_len_q      <= '0;
-      last_index_q   <= '0;
-      dl_len_q       <= '0;
-      slot_len_q     <= '0;
-      retry_limit_q  <= '0;
     end else begin
       overrun        <= check_timing_q && timing_bad;
       check_timing_q <= 1'b0;
@@ -218,11 +214,6 @@ module slot_timer (
         step_q        <= STEP_START;
         start_mode_q  <= 1'b1;
         cycle_count   <= '0;
-        sub_len_q     <= cfg_sub_len;
-        last_index_q  <= last_index;
-        dl_len_q      <= cfg_dl_len;
-        slot_len_q    <= cfg_slot_len;
-        retry_limit_q <= cfg_retry_limit;
         subcycle_q    <= last_index;
       end
 
@@ -297,17 +288,49 @@ module slot_timer (
           subcycle_q     <= '0;
           check_timing_q <= 1'b1;
           cycle_count    <= cycle_count + 16'd1;
-          sub_len_q      <= cfg_sub_len;
-          last_index_q   <= last_index;
-          dl_len_q       <= cfg_dl_len;
-          slot_len_q     <= cfg_slot_len;
-          retry_limit_q  <= cfg_retry_limit;
         end else begin
           step_q <= STEP_STOPPED;
         end
       end
     end
   end
+
+  // ------------------------------------------------------------------------
+  // Cycle timing
+  // ------------------------------------------------------------------------
+
+  // Loaded at the run start and at each cycle end that goes on
+  logic load_timing;
+  logic timing_clk;
+
+  assign load_timing = go && (step_q == STEP_STOPPED || cycle_end);
+
+  clock_gate u_timing_gate (
+    .clk         (clk),
+    .enable      (load_timing),
+    .test_enable (scan_en),
+    .gated_clk   (timing_clk)
+  );
+
+  always_ff @(posedge timing_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sub_len_q     <= '0;
+      last_index_q  <= '0;
+      dl_len_q      <= '0;
+      slot_len_q    <= '0;
+      retry_limit_q <= '0;
+    end else if (load_timing) begin
+      sub_len_q     <= cfg_sub_len;
+      last_index_q  <= last_index;
+      dl_len_q      <= cfg_dl_len;
+      slot_len_q    <= cfg_slot_len;
+      retry_limit_q <= cfg_retry_limit;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Position outputs
+  // ------------------------------------------------------------------------
 
   assign running       = (step_q != STEP_STOPPED);
   assign subcycle      = subcycle_q;

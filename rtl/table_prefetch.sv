@@ -5,6 +5,7 @@
 module table_prefetch (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // Request from the timer
   input  logic                start,
@@ -46,8 +47,21 @@ module table_prefetch (
   assign issue_last  = (issue_track_q == 3'd4) && (issue_item_q == 2'd2);
   assign return_last = (return_track_q == 3'd4) && (return_item_q == 2'd2);
 
+  // Clock gate, open from the start to the last return
+  logic prefetch_enable;
+  logic prefetch_clk;
+
+  assign prefetch_enable = start || busy || issuing_q;
+
+  clock_gate u_prefetch_gate (
+    .clk         (clk),
+    .enable      (prefetch_enable),
+    .test_enable (scan_en),
+    .gated_clk   (prefetch_clk)
+  );
+
   // The last sub-cycle reads entry (t, 0, 1) for both candidates
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge prefetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy           <= 1'b0;
       issuing_q      <= 1'b0;
@@ -114,7 +128,7 @@ module table_prefetch (
   // Entry registers
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge prefetch_clk) begin
     if (tab_rvalid && busy) begin
       for (int track = 0; track < 5; track++) begin
         if (return_track_q == 3'(track)) begin

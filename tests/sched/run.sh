@@ -7,6 +7,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/center_b/sched}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 tests=${*:-retry rewrite reset random overrun join}
 rtl=${RTL_DIR:-rtl}
 
@@ -18,6 +19,7 @@ cd "$root"
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --output-split-cfuncs 0 \
   -DFUNCTIONAL --top-module sched_tb -Mdir "$out/obj" -o sched_tb \
+  "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$rtl/clock_gate.sv" \
   "$rtl/slot_timer.sv" "$rtl/table_prefetch.sv" "$rtl/slot_sched.sv" "$rtl/pd_mover.sv" \
   "$rtl/mem_port.sv" "$rtl/mbist_collar.sv" "$rtl/sram_256x32.sv" "$rtl/sram_512x32.sv" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \

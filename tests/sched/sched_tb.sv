@@ -116,6 +116,7 @@ module sched_tb;
   slot_sched u_sched (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (1'b0),
     .cfg_run           (cfg_run),
     .cfg_tables_valid  (cfg_tables_valid),
     .cfg_cycle_len     (cfg_cycle_len),
