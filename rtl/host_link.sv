@@ -5,6 +5,7 @@
 module host_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        hrx_clk,
   input  logic        hrx_rst_n,
   input  logic        rx_ready,
@@ -124,6 +125,7 @@ module host_link (
   packet_decoder u_decoder (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .rx_ready            (rx_ready),
     .fifo_empty          (fifo_empty),
     .fifo_data           (fifo_read_data),
@@ -185,6 +187,7 @@ module host_link (
   packet_builder u_builder (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .launch_strobe     (launch_strobe),
     .answer_start      (answer_start),
     .answer_type       (answer_type),

@@ -282,6 +282,7 @@ module moorhen_bb (
   host_link u_host_link (
     .clk                 (clk_core),
     .rst_n               (clk_rst_n),
+    .scan_en             (scan_en_core),
     .hrx_clk             (hrx_clk),
     .hrx_rst_n           (hrx_rst_n),
     .rx_ready            (rx_ready),

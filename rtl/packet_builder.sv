@@ -5,6 +5,7 @@
 module packet_builder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        launch_strobe,
 
   // Answer from the decoder
@@ -82,7 +83,23 @@ module packet_builder (
   // Packet sequence, one nibble per launch strobe
   // ------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The CRC update and done pulses hold the gate open for the edge that clears them
+  logic sequence_enable;
+  logic sequence_clk;
+
+  assign sequence_enable = answer_start
+                        || (launch_strobe && state_q != S_IDLE)
+                        || crc_update_q
+                        || answer_done;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q        <= S_IDLE;
       header_q       <= 24'h000000;

@@ -5,6 +5,7 @@
 module packet_decoder (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Receive FIFO
   input  logic        rx_ready,
@@ -153,6 +154,16 @@ module packet_decoder (
     .crc_out (crc_next)
   );
 
+  // Header fields, CRC and word shift load only on a received nibble
+  logic receive_clk;
+
+  clock_gate u_receive_gate (
+    .clk         (clk),
+    .enable      (nibble_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (receive_clk)
+  );
+
   // Start code search
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,12 +175,26 @@ module packet_decoder (
     end
   end
 
-  // Header fields, CRC and stall counter
+  // The stall counter stays on clk, since it must count while hclk_rx is stopped
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count_q <= 9'd0;
+    end else if (start_found) begin
+      idle_count_q <= 9'd0;
+    end else if (state_q == S_RECEIVE) begin
+      if (nibble_valid_q) begin
+        idle_count_q <= 9'd0;
+      end else begin
+        idle_count_q <= idle_count_q + 9'd1;
+      end
+    end
+  end
+
+  // Header fields and CRC
+  always_ff @(posedge receive_clk or negedge rst_n) begin
     if (!rst_n) begin
       nibble_count_q <= 12'd0;
       last_nibble_q  <= 12'hFFF;
-      idle_count_q   <= 9'd0;
       crc_q          <= 16'hFFFF;
       command_q      <= 8'h00;
       address_q      <= 16'h0000;
@@ -177,34 +202,28 @@ module packet_decoder (
     end else if (start_found) begin
       nibble_count_q <= 12'd0;
       last_nibble_q  <= 12'hFFF;
-      idle_count_q   <= 9'd0;
       crc_q          <= 16'hFFFF;
       command_q      <= 8'h00;
       address_q      <= 16'h0000;
       count_q        <= 8'h00;
-    end else if (state_q == S_RECEIVE) begin
-      if (nibble_valid_q) begin
-        nibble_count_q <= nibble_count_q + 12'd1;
-        idle_count_q   <= 9'd0;
-        crc_q          <= crc_next;
-        // Header fields complete at nibbles 1, 5 and 7; the CRC follows the last data word
-        if (nibble_count_q == 12'd1) begin
-          command_q <= {word_shift_q[3:0], nibble_q};
-        end
-        if (nibble_count_q == 12'd5) begin
-          address_q <= {word_shift_q[11:0], nibble_q};
-        end
-        if (nibble_count_q == 12'd7) begin
-          count_q       <= {word_shift_q[3:0], nibble_q};
-          last_nibble_q <= 12'd11 + {1'b0, data_words, 3'b000};
-        end
-      end else begin
-        idle_count_q <= idle_count_q + 9'd1;
+    end else if (state_q == S_RECEIVE && nibble_valid_q) begin
+      nibble_count_q <= nibble_count_q + 12'd1;
+      crc_q          <= crc_next;
+      // Header fields complete at nibbles 1, 5 and 7; the CRC follows the last data word
+      if (nibble_count_q == 12'd1) begin
+        command_q <= {word_shift_q[3:0], nibble_q};
+      end
+      if (nibble_count_q == 12'd5) begin
+        address_q <= {word_shift_q[11:0], nibble_q};
+      end
+      if (nibble_count_q == 12'd7) begin
+        count_q       <= {word_shift_q[3:0], nibble_q};
+        last_nibble_q <= 12'd11 + {1'b0, data_words, 3'b000};
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge receive_clk) begin
     if (nibble_valid_q) begin
       word_shift_q <= {word_shift_q[23:0], nibble_q};
     end
@@ -343,7 +362,19 @@ module packet_decoder (
   assign issue_word        = buffer_q[buffer_read_index];
   assign answer_word       = issue_word;
 
-  always_ff @(posedge clk) begin
+  logic buffer_enable;
+  logic buffer_clk;
+
+  assign buffer_enable = word_complete || response_valid;
+
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_enable),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
     if (word_complete) begin
       buffer_q[receive_word_index] <= {word_shift_q[27:0], nibble_q};
     end else if (response_valid) begin
@@ -359,9 +390,91 @@ module packet_decoder (
   logic ready_pending_q;
   logic link_reset_pending_q;
 
+  // Packet state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state_q           <= S_HUNT;
+      state_q <= S_HUNT;
+    end else begin
+      unique case (state_q)
+        S_HUNT: begin
+          if (ready_pending_q) begin
+            state_q <= S_ANSWER;
+          end else if (start_found) begin
+            state_q <= S_RECEIVE;
+          end
+        end
+
+        S_RECEIVE: begin
+          if (stall_timeout) begin
+            state_q <= S_ANSWER;
+          end else if (packet_end) begin
+            state_q <= S_CHECK;
+          end
+        end
+
+        S_CHECK: begin
+          if (check_status != STATUS_OK || count_q == 8'd0) begin
+            state_q <= S_ANSWER;
+          end else begin
+            state_q <= S_ACCESS;
+          end
+        end
+
+        S_ACCESS: begin
+          if (last_issue) begin
+            state_q <= S_DRAIN;
+          end
+        end
+
+        S_DRAIN: begin
+          if (drain_done) begin
+            state_q <= S_ANSWER;
+          end
+        end
+
+        S_ANSWER: begin
+          if (answer_done) begin
+            state_q <= S_HUNT;
+          end
+        end
+
+        default: begin
+          state_q <= S_HUNT;
+        end
+      endcase
+    end
+  end
+
+  // Execution registers load in the check, access and drain states and on
+  // the answer starts. Their pulses and the register access strobes keep the
+  // gate open for the edge that clears them.
+  logic execution_enable;
+  logic execution_clk;
+
+  assign execution_enable = (state_q == S_CHECK)
+                         || (state_q == S_ACCESS)
+                         || (state_q == S_DRAIN)
+                         || (state_q == S_HUNT && ready_pending_q)
+                         || stall_timeout
+                         || response_valid
+                         || mbist_refused_pulse
+                         || answer_start
+                         || packet_error
+                         || reg_write
+                         || reg_read
+                         || (mem_en != 3'b000)
+                         || mem_we;
+
+  clock_gate u_execution_gate (
+    .clk         (clk),
+    .enable      (execution_enable),
+    .test_enable (scan_en),
+    .gated_clk   (execution_clk)
+  );
+
+  // Execution
+  always_ff @(posedge execution_clk or negedge rst_n) begin
+    if (!rst_n) begin
       status_q          <= STATUS_OK;
       target_q          <= 3'b000;
       register_access_q <= 1'b0;
@@ -387,9 +500,6 @@ module packet_decoder (
             answer_type   <= TYPE_READY;
             answer_status <= STATUS_OK;
             answer_count  <= 4'd0;
-            state_q       <= S_ANSWER;
-          end else if (start_found) begin
-            state_q <= S_RECEIVE;
           end
         end
 
@@ -400,9 +510,6 @@ module packet_decoder (
             answer_type   <= ((nibble_count_q >= 12'd2) ? command_q : 8'h00) ^ 8'h80;
             answer_status <= STATUS_TIMEOUT;
             answer_count  <= 4'd0;
-            state_q       <= S_ANSWER;
-          end else if (packet_end) begin
-            state_q <= S_CHECK;
           end
         end
 
@@ -421,19 +528,14 @@ module packet_decoder (
             answer_type   <= command_q ^ 8'h80;
             answer_status <= check_status;
             answer_count  <= 4'd0;
-            state_q       <= S_ANSWER;
           end else begin
             mem_req <= command_target;
-            state_q <= S_ACCESS;
           end
         end
 
         S_ACCESS: begin
           if (issue) begin
             issue_index_q <= issue_index_q + 4'd1;
-          end
-          if (last_issue) begin
-            state_q <= S_DRAIN;
           end
         end
 
@@ -448,18 +550,10 @@ module packet_decoder (
             answer_type   <= command_q ^ 8'h80;
             answer_status <= refused_q ? STATUS_REFUSED : status_q;
             answer_count  <= write_access_q ? 4'd0 : access_count;
-            state_q       <= S_ANSWER;
-          end
-        end
-
-        S_ANSWER: begin
-          if (answer_done) begin
-            state_q <= S_HUNT;
           end
         end
 
         default: begin
-          state_q <= S_HUNT;
         end
       endcase
 
@@ -512,7 +606,7 @@ module packet_decoder (
   assign issue_register = issue && register_access_q;
   assign issue_memory   = issue && !register_access_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge execution_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_write           <= 1'b0;
       reg_read            <= 1'b0;
@@ -529,7 +623,7 @@ module packet_decoder (
   end
 
   // Registers and memories share the address and data registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge execution_clk) begin
     if (issue) begin
       mem_addr  <= address_q[8:0] + {5'd0, issue_index_q};
       mem_wdata <= issue_word;
