@@ -16,6 +16,7 @@ include flow/pad_list.mk
 include tests/memory_paths/memory_paths.mk
 include tests/budgets/budgets.mk
 include tests/miter/miter.mk
+include tests/gating/gating.mk
 include tests/radio_inputs/radio_inputs.mk
 include tests/power_breakdown/power.mk
 
