@@ -3,6 +3,7 @@
   "files": [
     "rtl/sram_256x32.sv",
     "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
     "rtl/crc16_ccitt.sv",
     "rtl/whitener.sv",
     "rtl/rf_rx.sv",

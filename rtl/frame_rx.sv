@@ -5,6 +5,7 @@
 module frame_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ul_open,
   input  logic        ul_close,
   input  logic [2:0]  event_slot,
@@ -45,6 +46,8 @@ module frame_rx (
   logic        word_done;
   logic        mask;
   logic [15:0] crc;
+  logic        clock_enable;
+  logic        gated_clk;
 
   assign search      = window & ~found;
   assign start_frame = sync_found & search;
@@ -54,8 +57,20 @@ module frame_rx (
   assign write_data  = write_zero ? 32'd0 : shift;
   assign write_addr  = {odd, ~odd, slot, write_word};
 
+  // Unit clock gate. The pulses write_req and verdict_valid hold it open
+  // for the edge that clears them.
+  assign clock_enable = ul_open | ul_close | start_frame | take_bit
+                      | write_req | ~zero_word[3] | verdict_valid;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // Window and frame state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       window   <= 1'b0;
       found    <= 1'b0;
@@ -80,7 +95,7 @@ module frame_rx (
   end
 
   // Body assembly
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       shift      <= 32'd0;
       bit_count  <= 5'd0;
@@ -102,7 +117,7 @@ module frame_rx (
 
   // Unused words are zeroed at sync and data words written as they complete.
   // frame_rx has the buffer's top priority, so every write is served in its cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_req  <= 1'b0;
       write_zero <= 1'b0;
@@ -130,7 +145,7 @@ module frame_rx (
   end
 
   // Verdict register at the sch_ outputs
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       verdict_valid <= 1'b0;
       verdict       <= VERDICT_GOOD;
@@ -152,7 +167,7 @@ module frame_rx (
 
   // Running the CRC over body and received CRC leaves zero for a good frame
   crc16_ccitt u_crc (
-    .clk   (clk),
+    .clk   (gated_clk),
     .rst_n (rst_n),
     .init  (start_frame),
     .step  (take_bit),
@@ -161,7 +176,7 @@ module frame_rx (
   );
 
   whitener u_whitener (
-    .clk   (clk),
+    .clk   (gated_clk),
     .rst_n (rst_n),
     .load  (start_frame),
     .seed  ({1'b1, hop_seed}),

@@ -5,6 +5,7 @@
 module frame_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        launch_strobe,
   input  logic        dl_start,
   input  logic [2:0]  subcycle,
@@ -58,6 +59,8 @@ module frame_tx (
   logic        crc_on;
   logic        mask;
   logic [15:0] crc;
+  logic        clock_enable;
+  logic        gated_clk;
 
   assign bit_due   = launch_strobe & busy & (periods_left == 5'd0);
   assign send      = bit_due & (bits_left != 6'd0);
@@ -68,8 +71,20 @@ module frame_tx (
   assign next_word = word + 4'd1;
   assign read_addr = {slot, word[2:0]};
 
+  // Unit clock gate. A busy frame moves only on launch strobes, refills and
+  // its payload read handshake.
+  assign clock_enable = dl_start | ack_load | (busy & launch_strobe)
+                      | refill | read_req | read_wait;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // ACK register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_bits <= 8'd0;
       ack_sent <= 8'd0;
@@ -89,7 +104,7 @@ module frame_tx (
   end
 
   // Frame sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy      <= 1'b0;
       chunk     <= CHUNK_PREAMBLE;
@@ -176,7 +191,7 @@ module frame_tx (
   end
 
   // Bit timing
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       periods_left <= 5'd0;
       odd_bit      <= 1'b0;
@@ -197,7 +212,7 @@ module frame_tx (
 
   // Body CRC and whitening
   crc16_ccitt u_crc (
-    .clk   (clk),
+    .clk   (gated_clk),
     .rst_n (rst_n),
     .init  (dl_start),
     .step  (send & crc_on),
@@ -206,7 +221,7 @@ module frame_tx (
   );
 
   whitener u_whitener (
-    .clk   (clk),
+    .clk   (gated_clk),
     .rst_n (rst_n),
     .load  (refill & (chunk == CHUNK_SYNC)),
     .seed  ({1'b1, hop_seed}),

@@ -7,6 +7,7 @@ module mbist_collar #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  bist_enable,
   input  logic                  bist_start,
   input  logic                  bist_inject,
@@ -51,6 +52,8 @@ module mbist_collar #(
   logic [2:0]            check_stage;
   logic [2:0]            odd_stage;
   logic [31:0]           expected;
+  logic                  clock_enable;
+  logic                  gated_clk;
 
   // Operation decode
   assign do_read      = (element != 3'd0) & ~write_half;
@@ -63,8 +66,22 @@ module mbist_collar #(
   assign read_value   = ~element[0];
   assign background   = checkerboard ? (address[0] ? ODD_CHECK : EVEN_CHECK) : 32'd0;
 
+  // Collar clock gate. sram_bist_en follows bist_enable one edge later, so the
+  // gate stays open while the two differ to pass both changes of A_BIST_EN.
+  // The value, checkerboard and odd stages can keep stale bits while it is
+  // shut, which is harmless because they are read only with read_stage[2].
+  assign clock_enable = bist_start | running | (bist_enable ^ sram_bist_en) | sram_bist_men
+                      | (|read_stage) | (|last_stage);
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // Address sequencer
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       running        <= 1'b0;
       checkerboard   <= 1'b0;
@@ -101,7 +118,7 @@ module mbist_collar #(
   end
 
   // BIST port registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_bist_en   <= 1'b0;
       sram_bist_men  <= 1'b0;
@@ -122,7 +139,7 @@ module mbist_collar #(
   end
 
   // Expected data pipeline: BIST register, macro edge, capture register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage  <= 3'd0;
       last_stage  <= 3'd0;
@@ -142,7 +159,7 @@ module mbist_collar #(
                   ^ {32{value_stage[2]}};
 
   // Compare one cycle after the capture register loads
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_done <= 1'b0;
       bist_fail <= 1'b0;

@@ -8,6 +8,7 @@ module mem_port #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Host master
   input  logic                  h_req,
@@ -185,6 +186,7 @@ module mem_port #(
   ) u_collar (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .bist_enable    (bist_enable),
     .bist_start     (bist_start),
     .bist_inject    (bist_inject),

@@ -478,6 +478,7 @@ module moorhen_bb (
   ) u_hop_table (
     .clk          (clk_core),
     .rst_n        (clk_rst_n),
+    .scan_en      (scan_en_core),
     .h_req        (table_h_req),
     .h_grant      (table_h_grant),
     .h_en         (table_h_en),
@@ -509,6 +510,7 @@ module moorhen_bb (
   ) u_pimg_in (
     .clk          (clk_core),
     .rst_n        (clk_rst_n),
+    .scan_en      (scan_en_core),
     .h_req        (image_in_h_req),
     .h_grant      (image_in_h_grant),
     .h_en         (image_in_h_en),
@@ -539,6 +541,7 @@ module moorhen_bb (
   ) u_pimg_out (
     .clk          (clk_core),
     .rst_n        (clk_rst_n),
+    .scan_en      (scan_en_core),
     .h_req        (image_out_h_req),
     .h_grant      (image_out_h_grant),
     .h_en         (image_out_h_en),

@@ -5,6 +5,7 @@
 module rf_ctl (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       launch_strobe,
   input  logic       hop_load,
   input  logic [7:0] hop_word,
@@ -26,6 +27,8 @@ module rf_ctl (
   logic       idle;
   logic       start_hop;
   logic       start_receive;
+  logic       clock_enable;
+  logic       gated_clk;
 
   assign hop_seed      = current_hop[5:0];
   assign idle          = (remaining == 4'd0);
@@ -35,8 +38,20 @@ module rf_ctl (
   // The receive word's last bit marks the sample nibble phase for rf_rx
   assign align = launch_strobe & receive_word & (remaining == 4'd1);
 
+  // Unit clock gate. A receive word ends on a high ctl bit, which the next
+  // idle strobe clears.
+  assign clock_enable = hop_load | sub_end | frame_end
+                      | (launch_strobe & (hop_pending | receive_pending | ~idle | ctl));
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // Hop holding register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_word <= 8'd0;
     end else if (hop_load) begin
@@ -45,7 +60,7 @@ module rf_ctl (
   end
 
   // Word requests
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_pending     <= 1'b0;
       receive_pending <= 1'b0;
@@ -65,7 +80,7 @@ module rf_ctl (
   end
 
   // Control word shifter
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctl          <= 1'b0;
       shift        <= 10'd0;
@@ -95,7 +110,7 @@ module rf_ctl (
   end
 
   // Receiver enable
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_enable <= 1'b0;
     end else if (start_hop) begin

@@ -5,6 +5,7 @@
 module slot_buf (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        quiesce,
   input  logic        rx_write,
   input  logic [7:0]  rx_addr,
@@ -38,6 +39,8 @@ module slot_buf (
   logic [31:0] din;
   logic [2:0]  tx_stage;
   logic [2:0]  center_stage;
+  logic        clock_enable;
+  logic        gated_clk;
 
   // Arbiter: frame_rx, then frame_tx, then the center port
   assign center_wants = center_req | center_pending;
@@ -45,7 +48,19 @@ module slot_buf (
   assign center_grant = center_wants & ~rx_write & ~tx_read;
   assign any_req      = rx_write | tx_read | center_wants;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Port clock gate. The macro inputs are pulses that need their clearing edge,
+  // and wen or ren is set after a request even while quiesce holds men low.
+  // The macro and its capture register stay on clk.
+  assign clock_enable = any_req | men | wen | ren | (|tx_stage) | (|center_stage);
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       center_pending <= 1'b0;
     end else begin
@@ -54,7 +69,7 @@ module slot_buf (
   end
 
   // Macro input registers, with quiesce gating A_MEN ahead of its register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       men <= 1'b0;
       wen <= 1'b0;
@@ -66,7 +81,7 @@ module slot_buf (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (any_req) begin
       addr <= rx_write ? rx_addr : (tx_read ? {2'b00, tx_addr} : center_addr);
       din  <= rx_write ? rx_data : center_data;
@@ -74,7 +89,7 @@ module slot_buf (
   end
 
   // Read return tags, three edges behind the grant
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_stage     <= 3'd0;
       center_stage <= 3'd0;

@@ -280,6 +280,7 @@ module track #(
   rf_ctl u_rf_ctl (
     .clk           (clk),
     .rst_n         (func_rst_n),
+    .scan_en       (scan_en),
     .launch_strobe (launch_strobe),
     .hop_load      (sch_hop_load_q),
     .hop_word      (sch_hop_word_q),
@@ -294,6 +295,7 @@ module track #(
   frame_tx u_frame_tx (
     .clk           (clk),
     .rst_n         (func_rst_n),
+    .scan_en       (scan_en),
     .launch_strobe (launch_strobe),
     .dl_start      (dl_start),
     .subcycle      (sch_subcycle_q),
@@ -314,6 +316,7 @@ module track #(
   frame_rx u_frame_rx (
     .clk           (clk),
     .rst_n         (func_rst_n),
+    .scan_en       (scan_en),
     .ul_open       (ul_open),
     .ul_close      (ul_close),
     .event_slot    (sch_slot_q),
@@ -346,6 +349,7 @@ module track #(
   slot_buf u_slot_buf (
     .clk          (clk),
     .rst_n        (func_rst_n),
+    .scan_en      (scan_en),
     .quiesce      (bist_quiesce_q),
     .rx_write     (rx_write),
     .rx_addr      (rx_addr),
@@ -376,6 +380,7 @@ module track #(
   ) u_mbist_collar (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .bist_enable    (bist_enable_q),
     .bist_start     (bist_start_q),
     .bist_inject    (bist_inject_q),

@@ -50,6 +50,7 @@ module tb_collar;
   ) u_small_collar (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .bist_enable    (bist_enable),
     .bist_start     (bist_start),
     .bist_inject    (inject_small),
@@ -85,6 +86,7 @@ module tb_collar;
   ) u_large_collar (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .bist_enable    (bist_enable),
     .bist_start     (bist_start),
     .bist_inject    (inject_large),

@@ -72,6 +72,7 @@ module tb_frame;
   rf_ctl u_rf_ctl (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .launch_strobe (launch_strobe),
     .hop_load      (hop_load),
     .hop_word      (hop_word),
@@ -86,6 +87,7 @@ module tb_frame;
   frame_tx u_frame_tx (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .launch_strobe (launch_strobe),
     .dl_start      (dl_start),
     .subcycle      (subcycle),
@@ -106,6 +108,7 @@ module tb_frame;
   frame_rx u_frame_rx (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .ul_open       (ul_open),
     .ul_close      (ul_close),
     .event_slot    (event_slot),
@@ -127,6 +130,7 @@ module tb_frame;
   slot_buf u_slot_buf (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .quiesce      (1'b0),
     .rx_write     (rx_write),
     .rx_addr      (rx_addr),
