@@ -83,6 +83,8 @@ module track #(
   logic        ul_open;
   logic        ul_close;
   logic        sub_end;
+  logic        sch_port_clk;
+  logic        buf_port_clk;
 
   // Capture strobe is phase registered once, launch strobe once more
   always_ff @(posedge clk or negedge rst_n) begin
@@ -137,23 +139,41 @@ module track #(
   end
 
   always_ff @(posedge clk) begin
-    sch_code_q           <= sch_code;
-    sch_slot_q           <= sch_slot;
-    sch_subcycle_q       <= sch_subcycle;
-    sch_hop_word_q       <= sch_hop_word;
-    sch_ack_slot_q       <= sch_ack_slot;
-    sch_ack_q            <= sch_ack;
     cfg_pd_words_q       <= cfg_pd_words;
     cfg_sync_threshold_q <= cfg_sync_threshold;
   end
 
-  // The center holds one access at a time, so the request fields load with buf_req
-  always_ff @(posedge clk) begin
-    if (buf_req) begin
-      buf_write_q <= buf_write;
-      buf_addr_q  <= buf_addr;
-      buf_wdata_q <= buf_wdata;
-    end
+  // The scheduler changes each sch_ field only with its strobe, and the track
+  // reads the field only behind that strobe, so the strobes gate the bank
+  clock_gate u_sch_port_gate (
+    .clk         (clk),
+    .enable      (sch_event | sch_hop_load | sch_ack_load),
+    .test_enable (scan_en),
+    .gated_clk   (sch_port_clk)
+  );
+
+  always_ff @(posedge sch_port_clk) begin
+    sch_code_q     <= sch_code;
+    sch_slot_q     <= sch_slot;
+    sch_subcycle_q <= sch_subcycle;
+    sch_hop_word_q <= sch_hop_word;
+    sch_ack_slot_q <= sch_ack_slot;
+    sch_ack_q      <= sch_ack;
+  end
+
+  // The center holds one access at a time, so the request fields load with
+  // buf_req, which is the enable of their gate
+  clock_gate u_buf_port_gate (
+    .clk         (clk),
+    .enable      (buf_req),
+    .test_enable (scan_en),
+    .gated_clk   (buf_port_clk)
+  );
+
+  always_ff @(posedge buf_port_clk) begin
+    buf_write_q <= buf_write;
+    buf_addr_q  <= buf_addr;
+    buf_wdata_q <= buf_wdata;
   end
 
   assign dl_start = sch_event_q & (sch_code_q == CODE_DL_START);
