@@ -72,9 +72,9 @@ module frame_tx (
   assign read_addr = {slot, word[2:0]};
 
   // Unit clock gate. A busy frame moves only on launch strobes, refills and
-  // its payload read handshake.
-  assign clock_enable = dl_start | ack_load | (busy & launch_strobe)
-                      | refill | read_req | read_wait;
+  // its payload read handshake, and the bit countdown only on launch strobes.
+  assign clock_enable = dl_start | ack_load | refill | read_req | read_wait
+                      | (launch_strobe & (busy | (periods_left != 5'd0)));
 
   clock_gate u_clock_gate (
     .clk         (clk),
