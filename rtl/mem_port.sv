@@ -207,6 +207,7 @@ module mem_port #(
   ) u_collar (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .bist_enable    (bist_enable),
     .bist_start     (bist_start),
     .bist_inject    (bist_inject),

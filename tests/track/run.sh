@@ -16,9 +16,9 @@ python3 tests/track/uplink_samples.py "$BUILD"
 
 case "$TEST" in
   tb_frame)
-    FILES="rtl/crc16_ccitt.sv rtl/whitener.sv rtl/rf_ctl.sv rtl/frame_tx.sv rtl/frame_rx.sv rtl/slot_buf.sv rtl/sram_256x32.sv" ;;
+    FILES="rtl/clock_gate.sv rtl/crc16_ccitt.sv rtl/whitener.sv rtl/rf_ctl.sv rtl/frame_tx.sv rtl/frame_rx.sv rtl/slot_buf.sv rtl/sram_256x32.sv" ;;
   tb_collar)
-    FILES="rtl/sram_256x32.sv rtl/sram_512x32.sv rtl/mbist_collar.sv" ;;
+    FILES="rtl/clock_gate.sv rtl/sram_256x32.sv rtl/sram_512x32.sv rtl/mbist_collar.sv" ;;
   tb_track)
     FILES=$(tr '\n' ' ' < designs/track_files.txt)
     if [ -n "$TRACK_STAND_IN" ]; then
