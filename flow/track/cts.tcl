@@ -53,29 +53,36 @@ clock_tree_synthesis \
 # Clocking it from the root buffer, ahead of the leaf levels, gives the
 # capture registers that insertion delay back and widens the hold window at
 # the macro's inputs, whose address and data paths have slack to spare.
-# The builder gives the clock gates a tree of their own beside the
-# registers' (clkbuf_regs_*), so the register tree's root is looked up by
-# that name when there are two.
+# With clock gates the builder makes a tree for the gates (clkbuf_0_*)
+# beside one for the free-running registers (clkbuf_regs_*), and may delay
+# the latter's root through a chain of delay buffers (delaybuf_*) to balance
+# it against the gated branches. The SRAM pins take the root of the gates'
+# tree, which feeds most registers, or else the only root.
 set clock_net [[$block findBTerm clk] getNet]
 set root_nets {}
-set register_roots {}
+set gate_roots {}
 foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend root_nets [$output getNet]
-        if {[string match clkbuf_regs_* [[$iterm getInst] getName]]} {
-          lappend register_roots [$output getNet]
-        }
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set root [$iterm getInst]
+  if {[string match delaybuf_* [$root getName]]} {
+    continue
+  }
+  foreach output [$root getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend root_nets [$output getNet]
+      if {[string match clkbuf_0_* [$root getName]]} {
+        lappend gate_roots [$output getNet]
       }
     }
   }
 }
 if {[llength $root_nets] > 1} {
-  set root_nets $register_roots
+  set root_nets $gate_roots
 }
 if {[llength $root_nets] != 1} {
-  error "expected one root buffer of the register tree on clk, found [llength $root_nets]"
+  error "expected one root buffer for the SRAM clock on clk, found [llength $root_nets]"
 }
 set macro_clock_net [lindex $root_nets 0]
 foreach iterm $macro_clock_pins {
