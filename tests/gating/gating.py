@@ -272,6 +272,11 @@ def active_bit(cells, bits, name, signal, polarity):
     return inverted
 
 
+def register_name(cell_name):
+    name = re.sub(r"\$\d+$", "", cell_name)
+    return name.replace("$driver$", "").replace("$memory\\", "")
+
+
 def add_hold_check(cells, bits, name, cell, enable, register):
     """Assert that the flip-flop keeps its value while its gate is shut."""
     connections = cell["connections"]
@@ -362,7 +367,8 @@ def model_gates(unit, source, target, open_gates=False):
                 if "SET" in connections:
                     problems.append("%s (%s) has no hold check" % (name, cell["type"]))
                 else:
-                    register = net_names.get(connections["Q"][0], name)
+                    register = register_name(name) if name.startswith("$driver$") \
+                        else net_names.get(connections["Q"][0], name)
                     add_hold_check(cells, bits, name, cell, gate["enable"], register)
             else:
                 enable = gate["enable"]
