@@ -454,3 +454,107 @@ no difference up to the depth given.
      - The same early release as chip 0, with the same trace at the
        track's pins.
      - No event reaches a track within three cycles of a reset. Open.
+
+5 Clock gating review
+=====================
+
+The first text of the clock gating plan (doc/plan.rst, section 10) gave
+each gate a single enable, such as "transfer in progress" or "sample
+strobe". Its review found the five faults below, each of which would
+stop the chip. The proofs are those of ``make gating-proofs``
+(tests/gating), which show each gated unit equal at every output to the
+same unit of release 1.3 with the gate modelled as a clock enable, and
+the bench runs are the locked bench's seven runs, all of which pass on
+the gated RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - CG-1
+     - ``frame_tx`` gated on ``busy`` never sees ``dl_start``, since
+       ``busy`` is set by the edge that the gate holds off, and the ACK
+       of the hop-and-acknowledge loop arrives while it is idle.
+       ``frame_rx`` misses ``ul_open`` and never clears
+       ``verdict_valid``, ``rf_ctl`` misses ``sub_end``, ``pd_mover``
+       misses ``copy_valid``, and ``cfg_regs`` gated on writes returns
+       stale read data.
+     - serious
+     - Every enable is the OR of every load condition of its registers,
+       decoded from their inputs, with the extra cycle of a
+       self-clearing pulse. ``frame_tx`` opens on ``dl_start``,
+       ``ack_load``, ``refill``, the read handshake and the launch
+       strobe while busy or counting; ``cfg_regs`` has a read gate on
+       ``reg_read`` beside its register gate.
+     - Proved equal: ``frame_tx``, ``frame_rx``, ``rf_ctl``,
+       ``pd_mover``, ``cfg_regs``. ``make gating-proofs-bad`` drops
+       ``dl_start`` from ``frame_tx``'s enable and the proof fails at
+       cycle 4 on ``txd``. Bench runs workload, hostlink and restart
+       pass; ``make hop-latency`` gives 4 cycles at worst.
+   * - CG-2
+     - ``freq_disc`` forms its two products on the edges after
+       ``filt_valid``, so with one edge a sample the second product is
+       never formed and ``freq_valid`` sticks. ``timing_rec`` and
+       ``sync_corr`` need several edges a point and a bit, and an enable
+       without ``align`` leaves ``chan_filter`` with the last window's
+       fill.
+     - serious
+     - Each demodulator unit opens on its strobe, ``align`` and every
+       pipeline valid bit or sequence step in progress (``second`` and
+       ``done`` in ``freq_disc``, ``stage`` and ``loop_update`` in
+       ``timing_rec``, ``busy`` in ``sync_corr``).
+     - Proved equal: ``rf_rx``, ``freq_disc``, ``slicer``,
+       ``sync_corr``. Undecided: ``chan_filter`` (no difference to
+       depth 23) and ``timing_rec`` (depth 9), whose multipliers slow
+       the search. Bench runs workload, radioerr and overload pass at
+       15 cycles a sample.
+   * - CG-3
+     - A memory port gated on a pending access loads the macro enable
+       and the first read tag at the grant edge and then shuts, so the
+       ack never rises, the macro enable stays high, and the capture
+       register misses its edge.
+     - serious
+     - Each memory port and the slot buffer's port open on the request,
+       the enable registers and every read tag in flight. The 256
+       capture registers stay on the free-running clock, and no gate
+       drives a macro clock pin.
+     - Proved equal: ``mem_port`` at both sizes, ``slot_buf``. Bench
+       runs workload and mbist pass.
+   * - CG-4
+     - ``mbist_ctrl`` gated on its run state never accepts the start.
+       A collar's ``sram_bist_en`` falls two edges after
+       ``bist_enable``, when the run state has already fallen, so
+       ``A_BIST_EN`` stays high. ``cfg_regs`` never clears
+       ``cfg_mbist_start`` and never records the done pulse.
+     - serious
+     - ``mbist_ctrl`` opens on ``cfg_mbist_start``, its run state and its
+       done and refused pulses. Each collar opens on its start, its run
+       state, every read stage in flight and whenever ``bist_enable``
+       and ``sram_bist_en`` differ, which covers both changes of
+       ``A_BIST_EN``. ``cfg_regs`` opens on the start, the done and
+       refused pulses and its other status sources.
+     - Proved equal: ``mbist_ctrl``, ``mbist_collar``, ``cfg_regs``.
+       Bench runs mbist (four runs, 10,263 cycles) and restart pass.
+   * - CG-5
+     - ``slot_timer``'s countdowns gated on events never reach zero, so
+       the schedule stops in the first uplink slot, and the packet
+       decoder's idle counter must count 256 cycles with ``hclk_rx``
+       stopped.
+     - serious
+     - The slot timer's step, countdowns and cycle counter, the packet
+       decoder's state and its stall counter stay on the free-running
+       clock. Only the timing registers taken at run start and cycle
+       end are gated.
+     - Proved equal: ``slot_timer``, ``slot_sched``,
+       ``packet_decoder``, ``packet_builder``, ``table_prefetch``,
+       ``host_link``. Bench runs hostlink and restart pass.
+
+The track as a whole, whose own gates hold the ``sch_`` and ``buf_``
+port registers, did not decide in the miter's limit (no difference to
+depth 32). Its ``buf_`` bank loaded on ``buf_req`` in release 1.3 too,
+and each ``sch_`` field is read only behind its strobe.
