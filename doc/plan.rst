@@ -1211,16 +1211,16 @@ by the subtree below the gate. At the slow corner the budget is therefore
 the period less that subtree, less the gate's setup, the uncertainty and
 the derates.
 
-=================================  ===========  ====================================
-Item                               Value        Note
-=================================  ===========  ====================================
+=================================  =============  ====================================
+Item                               Value          Note
+=================================  =============  ====================================
 period                             8.51 ns
-subtree below the gate             0.3-0.5 ns   one or two buffer levels
-gate setup (slow corner)           about 0.2 ns ``sg13g2_slgcp_1``
-uncertainty                        0.25 ns      setup, as every register
-derates                            about 0.2 ns 5% early and late
-budget                             7.4-7.6 ns   from the launching clock edge
-=================================  ===========  ====================================
+subtree below the gate             0.3-0.5 ns     one or two buffer levels
+gate setup (slow corner)           about 0.2 ns   ``sg13g2_slgcp_1``
+uncertainty                        0.25 ns        setup, as every register
+derates                            about 0.2 ns   5% early and late
+budget                             7.4-7.6 ns     from the launching clock edge
+=================================  =============  ====================================
 
 The enable is decoded from registers and ports of the unit, so its path
 is one register and a few gates deep. The worst is expected where a
@@ -1239,3 +1239,65 @@ search reached and is not counted as a pass. The gate's test enable is
 enable in capture. In ``mbist`` the gates of ``mbist_ctrl``, the collars
 and the memory ports open on their own enables. No gate and no enable
 term lies on a data path that starts or ends at a macro pin.
+
+10.7 Gates as built
+-------------------
+
+The RTL has 29 unit gates: 13 in each track and 16 at the chip level, 3
+of them in the collars of the chip's memory ports. The table gives each
+gate with the flip-flops behind it in the synthesized netlists, the terms
+of its enable, the fraction of the workload's 350,450 ``clk`` cycles in
+which it is open on the gated RTL (``make activity``), and the saving
+that ``make gating-prediction`` derives from R33's instance power. That
+estimate counts a closed flip-flop's whole R33 power and its share of the
+leaf tree as saved, which the measured figures of section 10.8 bound.
+
+======================================  =====  =============================================  ===========  ===========
+Gate                                    Flops  Enable terms                                   Open         Saving, mW
+======================================  =====  =============================================  ===========  ===========
+track ``u_chan_filter``                 235    sample strobe, ``align``, ``active``, product  0.589        0.763 x 5
+                                               and accumulator valid, ``filt_valid``
+track ``u_timing_rec``                  163    input strobe, ``align``, ``stage``,            0.109        1.089 x 5
+                                               ``loop_update``
+track ``u_frame_tx``                    103    ``dl_start``, ``ack_load``, refill, read       0.066        0.731 x 5
+                                               handshake, launch strobe while busy or
+                                               counting
+track ``u_frame_rx``                    87     ``ul_open``, ``ul_close``, frame start, bit,   0.001        0.652 x 5
+                                               write request, zeroing, ``verdict_valid``
+track ``u_mbist_collar``                76     start, run, ``A_BIST_EN`` change, read stages  0            0.621 x 5
+track ``u_slot_buf``                    50     requests, macro enables, read stages           0.003        0.375 x 5
+track ``u_slicer``                      43     input strobe, ``align``, ``bit_valid``         0.010        0.309 x 5
+track ``u_buf_port_gate``               41     ``buf_req``                                    0.001        0.304 x 5
+track ``u_sync_corr``                   46     bit strobe, ``align``, ``busy``, ``done``,     0.175        0.281 x 5
+                                               ``out_valid``
+track ``u_rf_ctl``                      35     hop load, ``sub_end``, frame end, launch       0.000        0.271 x 5
+                                               strobe while a word is pending or shifting
+track ``u_sch_port_gate``               20     ``sch_event``, ``sch_hop_load``,               0.000        0.145 x 5
+                                               ``sch_ack_load``
+track ``u_rf_rx``                       24     launch strobe, ``align``, sample strobe        0.239        0.136 x 5
+track ``u_freq_disc``                   19     input strobe, ``align``, ``second``,           0.157        0.121 x 5
+                                               ``done``, ``freq_valid``
+chip ``u_slot_sched`` schedule          431    timer events, verdicts, track resets, cycle    0.000        3.967
+                                               start, event and load strobes
+chip ``u_pd_mover``                     365    state, word count, pending copies, refresh     0.019        3.341
+                                               windows, ``copy_valid``
+chip ``u_slot_sched.u_prefetch``        248    start, ``busy``, ``issuing_q``                 0.001        2.231
+chip ``u_decoder`` buffer               256    word complete, response                        0.016        2.212
+chip ``u_cfg_regs`` registers           115    register write, MBIST start, status sources    0.000        1.109
+chip ``u_decoder`` execution            87     check, access and drain states, pulses         0.034        0.763
+chip ``u_decoder`` receive              98     received nibble                                0.213        0.714
+chip ``u_slot_sched.u_timer`` timing    62     run start and cycle end                        0.000        0.590
+chip memory ports (three)               49-52  requests, owners, enables, read tags           0.001-0.014  0.452-0.484
+chip memory port collars (three)        46-48  as the track's collar                          0            0.441-0.450
+chip ``u_mbist_ctrl``                   47     ``cfg_mbist_start``, busy, done and refused    0            0.461
+                                               pulses
+chip ``u_builder`` sequence             52     answer start, launch strobe while sending,     0.225        0.372
+                                               CRC update, answer done
+chip ``u_cfg_regs`` read                21     ``reg_read``                                   0.001        0.192
+======================================  =====  =============================================  ===========  ===========
+
+With these fractions the estimate comes to 27.4 mW for the chip, 2.66 mW
+for each track, against the 46.7 mW of section 10.2, whose open fractions
+were those of whole units and whose chip level kept half its units'
+registers ungated. The 29 gates cost about 0.06 mW in a track and 0.35 mW
+at the chip level.
