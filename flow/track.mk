@@ -11,7 +11,8 @@ TRACK_CORNERS    := slow fast typ
 TRACK_PYTHON     ?= $(or $(PYTHON_EXE),python3)
 
 TRACK_COMMON     := flow/common/kit.tcl flow/common/views.tcl flow/common/rc.tcl \
-                    flow/common/routing.tcl flow/common/tracks.tcl flow/common/derate.tcl
+                    flow/common/routing.tcl flow/common/tracks.tcl flow/common/derate.tcl \
+                    flow/common/clock_tree.tcl
 TRACK_FLOW_SDC   := constraints/track/flow.sdc constraints/track/ports.sdc
 TRACK_VIEW_SDC   := constraints/track/func.sdc constraints/track/ports.sdc
 

@@ -4,6 +4,7 @@
 
 source flow/common/views.tcl
 source flow/track/report.tcl
+source flow/common/clock_tree.tcl
 
 set build        $::env(TRACK_BUILD)
 set macro_master RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -89,6 +90,40 @@ foreach iterm $macro_clock_pins {
   $iterm connect $macro_clock_net
 }
 puts "SRAM clock pins on [$macro_clock_net getName]"
+
+flow_split_clock_fanout 8
+global_connect
+
+# SRAM input drivers
+# The flops at the slot buffer's inputs drive them with no cell between. The
+# smallest scan flop left A_DIN[6] at 0.611 ns of slew against the macro's
+# 0.595 ns at sign-off (run R34), beyond what the estimates showed, so each
+# takes the next size.
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set flop [$driver getInst]
+    set name [[$flop getMaster] getName]
+    if {[regsub {_1$} $name _2 bigger] && [string match sg13g2_*df* $name]} {
+      set master [[ord::get_db] findMaster $bigger]
+      if {$master ne "NULL"} {
+        $flop swapMaster $master
+        incr upsized
+      }
+    }
+  }
+}
+puts "SRAM input drivers upsized: $upsized"
 
 # ==========================================================================
 # Post-tree repair

@@ -1,0 +1,60 @@
+# ==========================================================================
+# clock_tree.tcl: fanout limit on the built clock tree
+# ==========================================================================
+
+# The builder's H-tree for a gate's clock can leave a branch buffer with
+# more than the Liberty fanout of 8 (16 under a timing_rec gate, run R34).
+# Such a buffer gets copies driven from its own input net, each taking a
+# contiguous share of the loads by position, so that every sink keeps the
+# same number of buffer levels.
+proc flow_split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set split {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= $limit} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set copies [expr {($count + $limit - 1) / $limit}]
+    set share [expr {($count + $copies - 1) / $copies}]
+    set loads [lsort -integer -index 0 $loads]
+    for {set copy 1} {$copy < $copies} {incr copy} {
+      set name "[$inst getName]_split$copy"
+      set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+      set branch [odb::dbNet_create $block $name]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm X] connect $branch
+      set sum_x 0
+      set sum_y 0
+      set group [lrange $loads [expr {$copy * $share}] [expr {($copy + 1) * $share - 1}]]
+      foreach load $group {
+        lassign $load x y iterm
+        $iterm disconnect
+        $iterm connect $branch
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+    }
+    lappend split "[$inst getName] $count"
+  }
+  puts "clock tree: [llength $split] buffers over a fanout of $limit split: $split"
+}
