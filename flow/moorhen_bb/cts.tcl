@@ -3,6 +3,7 @@
 # ==========================================================================
 
 source flow/moorhen_bb/views.tcl
+source flow/common/clock_tree.tcl
 
 set build $::env(CHIP_BUILD)
 
@@ -180,6 +181,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   $buffer setPlacementStatus PLACED
   puts [format "cts: %-8s clock pin buffered from %s" $name [$trunk getName]]
 }
+flow_split_clock_fanout 8
 global_connect
 
 # The constraints again, now with every clock propagated
