@@ -16,16 +16,21 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 
+sys.path.insert(0, str(ROOT / "tests" / "gating"))
+from gating import GATE_CELL, model_gates  # noqa: E402
+
 FILE_LISTS = {
     "host": ["sync_2ff", "reset_sync", "clock_gate", "clock_mux", "crc16_nibble", "host_rx",
              "host_rx_fifo", "packet_decoder", "packet_builder", "host_link", "clk_rst"],
-    "track": ["sram_256x32", "reset_sync", "crc16_ccitt", "whitener", "rf_rx", "chan_filter",
-              "freq_disc", "timing_rec", "slicer", "sync_corr", "rf_ctl", "frame_tx", "frame_rx",
-              "slot_buf", "mbist_collar", "track"],
-    "collar": ["mbist_collar"],
-    "sched": ["slot_timer", "table_prefetch", "slot_sched"],
-    "buffer": ["sram_256x32", "slot_buf", "mbist_collar", "mbist_ctrl"],
-    "mbist": ["mbist_ctrl", "mbist_collar"],
+    "track": ["clock_gate", "sram_256x32", "reset_sync", "crc16_ccitt", "whitener", "rf_rx",
+              "chan_filter", "freq_disc", "timing_rec", "slicer", "sync_corr", "rf_ctl", "frame_tx",
+              "frame_rx", "slot_buf", "mbist_collar", "track"],
+    "collar": ["clock_gate", "mbist_collar"],
+    "sched": ["clock_gate", "slot_timer", "table_prefetch", "slot_sched"],
+    "buffer": ["clock_gate", "sram_256x32", "slot_buf", "mbist_collar", "mbist_ctrl"],
+    "mbist": ["clock_gate", "mbist_ctrl", "mbist_collar"],
+    "timing": ["clock_gate", "timing_rec"],
+    "slicer": ["clock_gate", "slicer"],
 }
 
 
@@ -83,9 +88,11 @@ def elaborate(survivor, source_root, copy_name, work, boxes=False):
     suffix = "_box" if boxes else ""
     rtlil = work / (copy_name + suffix + ".il")
     script = work / (copy_name + suffix + ".ys")
+    multiclock = survivor.get("clocks") == "host"
+    gate_box = "" if multiclock else "--blackboxed-module %s" % GATE_CELL
     lines = [
-        "read_slang --ignore-assertions --ignore-timing %s --top %s %s"
-        % (parameters, scope, " ".join(files)),
+        "read_slang --ignore-assertions --ignore-timing %s %s --top %s %s"
+        % (gate_box, parameters, scope, " ".join(files)),
         "hierarchy -top %s" % scope,
         "proc",
         "flatten",
@@ -93,17 +100,40 @@ def elaborate(survivor, source_root, copy_name, work, boxes=False):
         "delete t:$print t:$scopeinfo",
         "opt_clean",
         "rename -top %s_%s" % (copy_name, scope),
-        "write_rtlil %s" % rtlil,
-        "write_json %s" % (work / (copy_name + suffix + ".json")),
     ]
+    if multiclock:
+        lines.append("write_rtlil %s" % rtlil)
+    else:
+        # Arrays behind gates to flip-flops, SRAM model kept
+        lines += ["memory -nomap", "memory_map t:$mem_v2 r:MEMID=*u_array.memory %d"]
+    lines.append("write_json %s" % (work / (copy_name + suffix + ".json")))
     script.write_text("\n".join(lines) + "\n")
     yosys(script, work / (copy_name + suffix + ".log"))
+    if not multiclock:
+        model_scope_gates(work, copy_name + suffix, rtlil, boxes)
     return rtlil
+
+
+def model_scope_gates(work, name, rtlil, boxes):
+    """Gated flip-flops as enable flip-flops on clk, as in the gating proofs."""
+    elaborated = work / (name + ".json")
+    gated = work / (name + "_gated.json")
+    stats = model_gates({"clocks": ["clk"]}, elaborated, gated)
+    if stats["problems"]:
+        sys.exit("%s: %s" % (name, "; ".join(stats["problems"])))
+    lines = []
+    if boxes:
+        lines.append("read_verilog -sv %s" % (HERE / "models" / "sram_boxes.sv"))
+    lines += ["read_json %s" % gated, "write_rtlil %s" % rtlil]
+    script = work / (name + "_gated.ys")
+    script.write_text("\n".join(lines) + "\n")
+    yosys(script, work / (name + "_gated.log"))
 
 
 def scope_ports(work):
     netlist = json.loads((work / "clean.json").read_text())
-    module = next(iter(netlist["modules"].values()))
+    module = next(module for module in netlist["modules"].values()
+                  if "blackbox" not in module.get("attributes", {}))
     ports = []
     for name, port in module["ports"].items():
         ports.append((name, port["direction"], len(port["bits"])))
@@ -120,6 +150,7 @@ def write_miter(survivor, check, work, ports):
     ignore = set(check.get("ignore", survivor.get("ignore", [])))
     held = dict(survivor.get("hold", {"test_mode": 0, "scan_en": 0}))
     held.update(check.get("hold", {}))
+    held.setdefault("scan_en", 0)
     multiclock = survivor.get("clocks") == "host"
     reset_cycles = int(check.get("reset_cycles", 2))
     lines = []

@@ -5,6 +5,7 @@
 module buffer_scope (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        func_rst_n,
   input  logic        rx_write,
   input  logic [7:0]  rx_addr,
@@ -61,6 +62,7 @@ module buffer_scope (
   mbist_ctrl u_mbist_ctrl (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .cfg_mbist_start     (cfg_mbist_start),
     .cfg_mbist_inject    (cfg_mbist_inject),
     .cfg_run             (cfg_run),
@@ -129,6 +131,7 @@ module buffer_scope (
   slot_buf u_slot_buf (
     .clk          (clk),
     .rst_n        (func_rst_n),
+    .scan_en      (scan_en),
     .quiesce      (quiesce),
     .rx_write     (rx_write),
     .rx_addr      (rx_addr),
@@ -156,6 +159,7 @@ module buffer_scope (
   ) u_mbist_collar (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .bist_enable    (bist_enable),
     .bist_start     (bist_start),
     .bist_inject    (bist_inject),

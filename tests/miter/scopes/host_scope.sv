@@ -79,6 +79,7 @@ module host_scope (
   host_link u_host_link (
     .clk                 (clk),
     .rst_n               (clk_rst_n),
+    .scan_en             (scan_en),
     .hrx_clk             (hrx_clk),
     .hrx_rst_n           (hrx_rst_n),
     .rx_ready            (rx_ready),

@@ -7,6 +7,7 @@ module mbist_scope #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  cfg_mbist_start,
   input  logic [7:0]            cfg_mbist_inject,
   input  logic                  cfg_run,
@@ -56,6 +57,7 @@ module mbist_scope #(
   mbist_ctrl u_mbist_ctrl (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .cfg_mbist_start     (cfg_mbist_start),
     .cfg_mbist_inject    (cfg_mbist_inject),
     .cfg_run             (cfg_run),
@@ -80,6 +82,7 @@ module mbist_scope #(
   ) u_collar (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .bist_enable    (bist_enable),
     .bist_start     (bist_start),
     .bist_inject    (bist_inject[HOP_TABLE]),
