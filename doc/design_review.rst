@@ -358,6 +358,16 @@ limit of 20 s that ``patience`` does not raise, and no chip survivor was
 decided by them. A mutant proved equal here still counts as a survivor
 in sign-off's score.
 
+Release 1.4 gates the clock of every unit, and sign-off's mutant draw
+changed with the gated RTL. It catches 25 of the chip's 30 mutants (the
+bar is 26) and leaves control mutants 91 and 107 alive. Chip mutants 0,
+10 and 91 are the same changes as in release 1.3, and chip 28 is release
+1.3's chip 27. Chip mutants 2 and 15 and control mutant 107 are new.
+Release 1.3's chip mutants 7 and 19 are no longer drawn, and the numbers
+7 and 19 now name other mutants, which the testbench catches. The miter
+checks of release 1.4 model each clock gate as a clock enable, as the
+gating proofs do.
+
 The answer for each survivor is given in the following table. "Undecided"
 means that the PDR proof ran into its 600 s limit and that the BMC found
 no difference up to the depth given.
@@ -377,37 +387,59 @@ no difference up to the depth given.
      - At track scope with free inputs, a UL_CLOSE event one cycle after
        the release gives an early no-frame verdict (depth 5). Under the
        chip's rule that no event reaches a track until ``TRACK_RESET``
-       has been low for three cycles: undecided.
+       has been low for three cycles: undecided. Release 1.4: the same
+       trace and the same undecided proof.
      - Track resets at every sclk phase (resets, radioerr, restart)
        catch nothing, since ``slot_sched`` and ``pd_mover`` never address
        a track in its first three cycles. Open, no pin trace known.
    * - chip 7
      - ``u_track5.u_mbist_collar.address`` never reset.
      - Proved equal at collar scope with free inputs (PDR, 2 s).
-     - Equal: the address is loaded at every start.
+     - Equal: the address is loaded at every start. Not drawn in release
+       1.4, whose draw changed with the gated RTL.
    * - chip 10
      - ``u_track2.u_slot_buf.ren`` stuck at 1: A_REN high during writes.
      - With free inputs ``buf_rdata`` differs outside a read's
        ``buf_ack`` (depth 8). With the BIST order of ``mbist_ctrl`` and
        ``buf_rdata`` compared only where it is taken: undecided.
+       Release 1.4: the same trace, and both proofs undecided.
      - ``pd_mover`` takes ``buf_rdata`` only at a read's ``buf_ack``.
        Open, no pin trace known.
    * - chip 19
      - Bit 7 of ``freq_disc``'s +511 clamp constant inverted.
      - ``make freq-clamp``: neither clamp is reachable at 12 taps.
-     - Equal: the overload run stays within -233 and +261.
-   * - chip 27
+     - Equal: the overload run stays within -233 and +261. Not drawn in
+       release 1.4, whose draw changed with the gated RTL.
+   * - chip 27 (28 in release 1.4)
      - ``u_host_link.u_host_rx.capture_valid_q`` never reset: one
        extra 0x0 nibble after each reset of the ``hclk_rx`` domain.
      - Free host: BMC to depth 36 (Yices) and 52 (bmc3), PDR undecided.
-       Host idle until READY: PDR undecided.
+       Host idle until READY: PDR undecided. Release 1.4: BMC to depth
+       35 (Yices).
      - The extra nibble is the idle value and reaches the decoder while
        it answers READY, so it is dropped. A difference needs a host that
        sends between the answer to the link-reset write and READY, which
        section 7.5 of the interface specification forbids. Open.
+   * - chip 2 (release 1.4)
+     - ``u_track5.u_timing_rec.stage`` never reset: a point in progress
+       runs on through a short track reset.
+     - At ``timing_rec`` scope with free inputs, ``soft_value`` differs
+       when a reset falls during a point (depth 10). Track scope: BMC to
+       depth 15, PDR undecided. ``timing_rec`` under the track's sample
+       rules: PDR undecided.
+     - The reset clears ``rx_enable``, and no sample reaches
+       ``timing_rec`` until ``align``, which clears the point in both
+       copies. Open, no pin trace known.
+   * - chip 15 (release 1.4)
+     - ``u_track4.u_slicer.lead_q[6]`` stuck at 0: the offset leak after
+       eight equal bits differs by 8.
+     - At slicer scope, eight bits at -20 and then a soft value of -11
+       give a different ``bit_value`` (depth 19).
+     - ``u_track4`` gets no marginal frame in the testbench. Open.
    * - chip 91 (control)
      - ``hop_plain`` written by every table return of the prefetch.
-     - BMC to depth 28, PDR undecided.
+     - BMC to depth 28, PDR undecided. Release 1.4: BMC to depth 27,
+       PDR undecided.
      - ``hop_plain`` is right when the prefetch ends, before any hop load
        reads it. Open.
    * - chip 100 (control)
@@ -416,7 +448,16 @@ no difference up to the depth given.
        pass (depth 169). Full size undecided.
      - Caught by the fourth MBIST of the mbist run, started about 2,050
        cycles after the third one's interrupt: a read in flight at the
-       start fails macro 5.
+       start fails macro 5. Release 1.4 draws it again as control mutant
+       100, and the mbist run catches it.
+   * - chip 107 (control, release 1.4)
+     - ``u_track5.u_slicer`` offset and idle updated at every gated edge,
+       not only with ``bit_valid``.
+     - At slicer scope, bits at +84, -125 and +7, with each soft value
+       held through its ``bit_valid``, give a different ``bit_value``
+       (depth 7).
+     - ``u_track5`` gets marginal frames only in the radioerr run, and
+       none of their verdicts changed. Open.
    * - track 22
      - ``ul_open`` stuck at 1 in the receive window logic.
      - BMC to depth 15.
