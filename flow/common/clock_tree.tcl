@@ -58,3 +58,62 @@ proc flow_split_clock_fanout {limit} {
   }
   puts "clock tree: [llength $split] buffers over a fanout of $limit split: $split"
 }
+
+# The builder can hang registers on an inner net of the tree beside its
+# branch buffers, at the end of a long wire: three chip registers sat on a
+# level-3 net of the free-running tree with 362 ps of clock slew at the
+# typical corner (run R34, limit 150 ps). Those sinks move to a leaf buffer
+# of their own at their centre. SRAM clock pins stay where they were hung,
+# and so do the tracks' clock buffers.
+proc flow_leaf_stray_sinks {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set moved {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set name [[$driver getInst] getName]
+    if {![string match clkbuf_* $name] && ![string match delaybuf_* $name]} {
+      continue
+    }
+    set branches 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match clkbuf_u_track* [$load getName]]} {
+        continue
+      } elseif {[string match clkbuf_* [$load getName]] || [string match delaybuf_* [$load getName]]} {
+        incr branches
+      } elseif {![[$load getMaster] isBlock]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$branches == 0 || [llength $sinks] == 0} {
+      continue
+    }
+    set leaf "clkbuf_leaf_stray_[llength $moved]"
+    set buffer [odb::dbInst_create $block $master $leaf]
+    set branch [odb::dbNet_create $block $leaf]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $buffer setPlacementStatus PLACED
+    lappend moved "[$net getName] [llength $sinks]"
+  }
+  puts "clock tree: [llength $moved] inner nets gave their sinks a leaf buffer: $moved"
+}

@@ -182,6 +182,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   puts [format "cts: %-8s clock pin buffered from %s" $name [$trunk getName]]
 }
 flow_split_clock_fanout 8
+flow_leaf_stray_sinks sg13g2_buf_8
 global_connect
 
 # The constraints again, now with every clock propagated
