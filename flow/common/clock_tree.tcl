@@ -6,7 +6,8 @@
 # more than the Liberty fanout of 8 (16 under a timing_rec gate, run R34).
 # Such a buffer gets copies driven from its own input net, each taking a
 # contiguous share of the loads by position, so that every sink keeps the
-# same number of buffer levels.
+# same number of buffer levels. A new net never takes its buffer's name:
+# sign-off's parasitics check found no parasitics on such nets (run R35).
 proc flow_split_clock_fanout {limit} {
   set block [ord::get_db_block]
   set split {}
@@ -37,7 +38,7 @@ proc flow_split_clock_fanout {limit} {
     for {set copy 1} {$copy < $copies} {incr copy} {
       set name "[$inst getName]_split$copy"
       set buffer [odb::dbInst_create $block [$inst getMaster] $name]
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block "clknet_$name"]
       $branch setSigType CLOCK
       [$buffer findITerm A] connect $input_net
       [$buffer findITerm X] connect $branch
@@ -98,7 +99,7 @@ proc flow_leaf_stray_sinks {master_name} {
     }
     set leaf "clkbuf_leaf_stray_[llength $moved]"
     set buffer [odb::dbInst_create $block $master $leaf]
-    set branch [odb::dbNet_create $block $leaf]
+    set branch [odb::dbNet_create $block "clknet_$leaf"]
     $branch setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch

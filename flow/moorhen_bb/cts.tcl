@@ -253,7 +253,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
       continue
     }
     set name [string map {/ _ [ _ ] _} $pin_name]
-    set branch [odb::dbNet_create $block hold_branch_${name}]
+    set branch [odb::dbNet_create $block hold_branch_net_${name}]
     set buffer [odb::dbInst_create $block $branch_master hold_branch_${name}]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $branch
