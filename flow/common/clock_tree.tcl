@@ -118,3 +118,48 @@ proc flow_leaf_stray_sinks {master_name} {
   }
   puts "clock tree: [llength $moved] inner nets gave their sinks a leaf buffer: $moved"
 }
+
+# The builder sizes every buffer of its H-tree alike, so each gate's small
+# tree got sixteen sg13g2_buf_16 ahead of its leaves (145 in a track of run
+# R35 against 33 ungated, 5,000 um2 a track, and utilization rose to 54.0%).
+# A tree buffer whose loads, eight at most, all lie within 100 um takes
+# sg13g2_buf_8, as the leaves of the ungated tree always had.
+proc flow_downsize_clock_buffers {} {
+  set block [ord::get_db_block]
+  set smaller [[ord::get_db] findMaster sg13g2_buf_8]
+  set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+      continue
+    }
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_u_track* $name] ||
+        [string match clkbuf_0_* $name] || [string match clkbuf_regs_* $name]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] x0 y0
+    set loads 0
+    set near 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set load [$iterm getInst]
+      lassign [$load getLocation] x y
+      if {abs($x - $x0) + abs($y - $y0) > $reach} {
+        set near 0
+      }
+    }
+    if {$near && $loads > 0 && $loads <= 8} {
+      $inst swapMaster $smaller
+      incr count
+    }
+  }
+  puts "clock tree: $count sg13g2_buf_16 tree buffers near their loads take sg13g2_buf_8"
+}

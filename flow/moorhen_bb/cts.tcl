@@ -183,6 +183,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 flow_split_clock_fanout 8
 flow_leaf_stray_sinks sg13g2_buf_8
+flow_downsize_clock_buffers
 global_connect
 
 # The constraints again, now with every clock propagated

@@ -92,6 +92,7 @@ foreach iterm $macro_clock_pins {
 puts "SRAM clock pins on [$macro_clock_net getName]"
 
 flow_split_clock_fanout 8
+flow_downsize_clock_buffers
 global_connect
 
 # SRAM input drivers
