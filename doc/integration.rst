@@ -198,6 +198,33 @@ its pads. ``rst_n`` is asserted asynchronously and released by a
 two-stage synchronizer in each domain. In test mode every reset follows
 the pin.
 
+Every unit's registers are clocked through a clock gate of their own
+(doc/plan.rst, section 10), an ``sg13g2_slgcp_1`` with ``scan_en`` on its
+test enable. The track holds 13 gates and the chip level 16 besides the
+three forwarded-clock gates, listed below. No gate drives a macro clock
+pin, no gate lies behind another, and the 256 SRAM read capture registers,
+the synchronizers, the slot timer's counters and the packet decoder's
+state stay on the free-running clock. The clock tree builds a tree behind
+each gate, and the track's views carry the resulting latency.
+
+=======  ====================================================================
+Level    Gates (instance of each ``clock_gate``)
+=======  ====================================================================
+track    ``u_rf_rx``, ``u_chan_filter``, ``u_freq_disc``, ``u_timing_rec``,
+         ``u_slicer``, ``u_sync_corr``, ``u_frame_rx``, ``u_frame_tx``,
+         ``u_rf_ctl``, ``u_slot_buf`` and ``u_mbist_collar`` (each
+         ``u_clock_gate``), ``u_sch_port_gate``, ``u_buf_port_gate``
+chip     ``u_pd_mover.u_unit_gate``, ``u_cfg_regs.u_register_gate``,
+         ``u_cfg_regs.u_read_gate``, ``u_mbist_ctrl.u_control_gate``,
+         ``u_slot_sched.u_schedule_gate``,
+         ``u_slot_sched.u_prefetch.u_prefetch_gate``,
+         ``u_slot_sched.u_timer.u_timing_gate``,
+         ``u_host_link.u_decoder`` receive, buffer and execution gates,
+         ``u_host_link.u_builder.u_sequence_gate``, and in each of
+         ``u_hop_table``, ``u_pimg_in`` and ``u_pimg_out`` the
+         ``u_port_gate`` and the collar's ``u_clock_gate``
+=======  ====================================================================
+
 5 Known limits of this release
 ==============================
 

@@ -280,6 +280,8 @@ levels, and the floorplan and scan-target check. Other targets:
 | `make track-view-rc` | each corner's total net capacitance of the parasitics that the track's views come from, beside sign-off's |
 | `make flat-timing-bad-view` | flat timing's boundary comparison on a slow track view written from the fast corner's parasitics, which must fail |
 | `make power-by-unit POWER_RUN=Rnn`, `make activity` | sign-off's workload power by unit and kind, and the fraction of cycles in which each unit, SRAM and clock gate is busy |
+| `make gating-proofs`, `make gating-proofs-bad` | every gated unit against its release 1.3 RTL with the gates modelled as clock enables (tests/gating), and the same with one enable term dropped, which must fail |
+| `make gating-prediction`, `make gating-prediction-bad` | each clock gate's predicted workload saving from R33's instance power and the open fractions of `make activity` |
 | `make radio-inputs`, `make radio-inputs-bad` | buffers and delay cells on each radio input path of both levels, dated by stage; fails on a cell from the chip's shift-only hold repair, and the same on a copy with one such cell put on `rf2_rxd[3]` |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
