@@ -368,6 +368,15 @@ Release 1.3's chip mutants 7 and 19 are no longer drawn, and the numbers
 checks of release 1.4 model each clock gate as a clock enable, as the
 gating proofs do.
 
+On the track, release 1.4's draw catches 25 of 30 mutants (the bar is
+26) and 15 of 20 control mutants. Track mutants 21, 22 and 30 and control
+mutant 97 are release 1.3's track 22, 23 and 31 and control 96, and
+control mutants 91 and 94 are unchanged. Track mutants 11 and 29 and
+control mutants 95 and 103 are new, and release 1.3's track 30 is not in
+the draw. The miter starts from all-zero state, which is the reset value
+of every register that a new mutant loses, so its checks show a lost
+reset only through a later reset and cover no other power-up value.
+
 The answer for each survivor is given in the following table. "Undecided"
 means that the PDR proof ran into its 600 s limit and that the BMC found
 no difference up to the depth given.
@@ -458,20 +467,34 @@ no difference up to the depth given.
        (depth 7).
      - ``u_track5`` gets marginal frames only in the radioerr run, and
        none of their verdicts changed. Open.
-   * - track 22
+   * - track 11 (release 1.4)
+     - ``u_sync_corr.sync_found`` never reset: a sync word found in the
+       cycle in which a reset starts stays flagged through the reset.
+     - At ``sync_corr`` scope with free inputs, a reset in the cycle of
+       a detection (depth 53). Track scope: PDR undecided.
+     - A track reset clears ``rx_enable``, and the first window after it
+       follows a receive control word whose ``align`` clears the flag in
+       both copies. Open, no pin trace known.
+   * - track 21 (22 in release 1.3)
      - ``ul_open`` stuck at 1 in the receive window logic.
      - BMC to depth 15.
      - A frame outside a window writes only into the last slot's area,
        after that slot's copy has ended, and gets no verdict. Open.
-   * - track 23
+   * - track 22 (23 in release 1.3)
      - Bit 4 of ``timing_rec``'s +511 clamp constant inverted.
      - BMC to depth 10. No bound like the freq clamp's was made.
      - Open.
-   * - track 30
-     - ``chan_filter`` ``product_valid`` stuck at 1.
-     - BMC to depth 14.
-     - Open.
-   * - track 31
+   * - track 29 (release 1.4)
+     - ``u_slot_buf.center_stage`` never reset: a center access granted
+       inside or just before a track reset is still acked.
+     - Track scope with free inputs: ``buf_ack`` differs at depth 6.
+       With the chip's reset and access rules, ``buf_ack`` compared
+       while an access is open and the track is out of reset: BMC to
+       depth 25, PDR undecided.
+     - ``pd_mover`` ends an access when ``TRACK_RESET`` rises, and no
+       request reaches a track in reset or in the two cycles after it,
+       so the stray ack is never taken. Open, no pin trace known.
+   * - track 30 (31 in release 1.3)
      - ``start_receive`` inverted as the condition that clears
        ``receive_pending``.
      - BMC to depth 14.
@@ -480,6 +503,11 @@ no difference up to the depth given.
        exclude. The radio model now checks that a receive word starts at
        the sclk edge where TXD returns low; it does not catch this
        mutant. Open.
+   * - track 30 of release 1.3
+     - ``chan_filter`` ``product_valid`` stuck at 1.
+     - BMC to depth 14.
+     - Open in release 1.3. Not in release 1.4's draw, which changed
+       with the gated RTL.
    * - track 91 (control)
      - ``chan_filter`` ``align`` stuck at 0 in ``acc_done``.
      - BMC to depth 14.
@@ -490,11 +518,30 @@ no difference up to the depth given.
        change as bits_left loaded with its next value, bit 3 inverted,
        when a payload word is requested.
      - Open.
-   * - track 96 (control)
+   * - track 95 (control, release 1.4)
+     - ``u_chan_filter.filt_valid`` never reset: set in the first cycle
+       of a reset that finds it set.
+     - At filter scope with free inputs, a reset in the cycle of a
+       filter output (depth 20). Track scope: PDR undecided.
+     - Only ``freq_disc`` reads it, and ``freq_disc`` is in the same
+       reset in that cycle. Open, no pin trace known.
+   * - track 97 (control, 96 in release 1.3)
      - ``cfg_reset_q`` never reset.
      - The same early release as chip 0, with the same trace at the
        track's pins.
      - No event reaches a track within three cycles of a reset. Open.
+   * - track 103 (control, release 1.4)
+     - ``u_mbist_collar.bist_fail`` inverted where it is held: the flag
+       changes at every open collar edge without a failing compare.
+     - At collar scope a change of ``bist_enable`` alone gives a
+       difference (depth 3). Eight-word runs with ``mbist_ctrl``,
+       ``MBIST_RESULT`` compared: BMC to depth 224, PDR
+       undecided.
+     - Every compare of a complete run falls on an edge of one parity,
+       so ``MBIST_RESULT`` is the clean one. ``make -f
+       tests/miter/miter.mk collar-runs`` gives equal results in ten
+       full runs, with and without faults in the array. No testbench
+       run can catch it.
 
 5 Clock gating review
 =====================

@@ -31,6 +31,8 @@ FILE_LISTS = {
     "mbist": ["clock_gate", "mbist_ctrl", "mbist_collar"],
     "timing": ["clock_gate", "timing_rec"],
     "slicer": ["clock_gate", "slicer"],
+    "sync": ["clock_gate", "sync_corr"],
+    "filter": ["clock_gate", "chan_filter"],
 }
 
 
