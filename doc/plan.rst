@@ -1301,3 +1301,27 @@ for each track, against the 46.7 mW of section 10.2, whose open fractions
 were those of whole units and whose chip level kept half its units'
 registers ungated. The 29 gates cost about 0.06 mW in a track and 0.35 mW
 at the chip level.
+
+10.8 Measured
+-------------
+
+The gated design was rebuilt from synthesis at the held outline and
+signed off in run R36. Its figures stand beside the plan's below.
+
+=============================  ============  ============  ============
+Item                           R33           Plan          R36
+=============================  ============  ============  ============
+one track, workload power      8.457 mW      2.66 mW       3.487 mW
+chip level without tracks      32.821 mW     14.1 mW       14.051 mW
+chip with five tracks          75.107 mW     27.4 mW       @POWER@ mW
+track cell area                130,399 um2   +850 um2      133,797 um2
+chip-level cell area           288,408 um2   +1,800 um2    286,880 um2
+utilization                    52.9%         about 53.1%   53.5%
+=============================  ============  ============  ============
+
+A track draws 0.83 mW more than planned. The plan took each gate's tree
+from R33's tree, while the builder gives every gate a tree of its own,
+284 tree buffers a track against 188 in R33. The chip level came within
+0.1 mW of the plan. The track's cell area grew by 3,400 um2 rather than
+850 um2, for the same trees and 56 more hold cells, and the chip level's
+fell, since its tree buffers near their loads were sized down.
