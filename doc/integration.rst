@@ -185,8 +185,9 @@ track's Liberty views are written from the routed database, one corner in
 each session from that corner's parasitics and without a driving cell, so
 the fast view carries the fast clock-to-output. Every partition port is registered inside the
 track. The track's clock latency from its clk pin to its registers is
-about 1.05 ns at the slow corner, and its slot buffer is clocked at
-0.31 ns from the root of its tree.
+about 1.40 ns at the slow corner through its gate trees (1.33 to
+1.52 ns, run R36), and its slot buffer is clocked from the root of the
+gates' tree.
 
 4 Clocks and resets
 ===================
@@ -228,24 +229,20 @@ chip     ``u_pd_mover.u_unit_gate``, ``u_cfg_regs.u_register_gate``,
 5 Known limits of this release
 ==============================
 
-Release 1.3 is signed off at the track level and open at the chip level
-on the mutant score alone (runs R32 and R33). The limits that an
-integrator must know are these.
+Release 1.4 is open at both levels on the mutant score alone (run R36).
+The limits that an integrator must know are these.
 
 =====================================  ==============================================
-Limit                                  Figure (runs R32 and R33)
+Limit                                  Figure (run R36)
 =====================================  ==============================================
-chip mutant score                      25 of 30 caught, 26 needed; two survivors
-                                       proved equal by the project's miters, three
-                                       with no pin trace known (signoff/pending,
-                                       design review section 4)
-setup and hold, chip                   +0.108 ns and +0.023 ns
-track views against flat timing        within 0.013 ns on the compared paths; the
-                                       views also time a hold check on ``scan_in``
-                                       in functional mode, which flat timing does
-                                       not
+mutant scores                          track and chip 25 of 30 caught, 26 needed
+                                       (signoff/pending, design review section 4)
+setup and hold, chip                   +0.142 ns and +0.007 ns
+setup and hold, track                  +0.081 ns and +0.027 ns
+gated units not proved                 ``chan_filter``, ``timing_rec`` and the
+                                       track as a whole, undecided (tests/gating)
+SRAM read slack at the chip level      +1.601 to +2.953 ns, 0.22 to 0.33 ns below
+                                       release 1.3
 fast-corner SRAM timing                the kit's -55 C view stands in for -40 C
 ATPG                                   no pattern set; scan checked by a flush test
-clock gating                           none by unit; clock tree and registers draw
-                                       85% of 75.1 mW (runs/r33_power.rst)
 =====================================  ==============================================

@@ -1313,7 +1313,7 @@ Item                           R33           Plan          R36
 =============================  ============  ============  ============
 one track, workload power      8.457 mW      2.66 mW       3.487 mW
 chip level without tracks      32.821 mW     14.1 mW       14.051 mW
-chip with five tracks          75.107 mW     27.4 mW       @POWER@ mW
+chip with five tracks          75.107 mW     27.4 mW       31.487 mW
 track cell area                130,399 um2   +850 um2      133,797 um2
 chip-level cell area           288,408 um2   +1,800 um2    286,880 um2
 utilization                    52.9%         about 53.1%   53.5%

@@ -353,12 +353,46 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 0
      - 0
      - 288,408
+   * - R34
+     - both
+     - make signoff in a clean clone at a476685 (first gated RTL): track
+       tree stage stopped (register root), then track sign-off FAIL
+       (electrical); chip final, partial sign-off FAIL (electrical,
+       clocks), 14.529 mW without tracks; utilization 54.0%
+     - +0.182
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 294,985
+   * - R35
+     - track
+     - clean clone at 45bae61: track sign-off FAIL (parasitics on two
+       split clock nets named as their buffers); chip stopped
+     - --
+     - --
+     - --
+     - 0
+     - 0
+     - 133,797
+   * - R36
+     - both
+     - make signoff in a clean clone at ee4aba0, 8 threads: track --record
+       OPEN (mutants), chip --record FAIL (rtl, levels; open: mutants), --release track FAIL
+       (mutants, record), chip FAIL (mutants, rtl, levels; record passes); power 31.487 mW; own checks all PASS
+     - +0.142
+     - 0
+     - +0.007
+     - 0
+     - 0
+     - 286,880
 
 Release 1.0 is commit ea4a7ee, with the layout of R18 and the bench of
 R19. Release 1.1 has the layout of R21 and the sign-off of R22 and R23.
 Release 1.2 has the layout and sign-off of R28 (which equal R25's) and
 the release run R29. Release 1.3 has the layout and sign-off of R32, and
-the record, release and power runs of R33 on an equal build.
+the record, release and power runs of R33 on an equal build. Release
+1.4 has the layout and sign-off of R36.
 
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
 maximum RC. The records of the individual runs follow in this folder: r1_chip_standin.rst,
@@ -369,6 +403,7 @@ r15_chip_outline.rst (R15 to R19), r20_mutant_answers.rst (R20 to
 R23), r24_shift_window.rst (R24 to R29), with the hand-off manifest
 of R28 in r28_manifest.txt, r30_track_views.rst (R30 to R33) and
 r33_power.rst (R33), with the hand-off manifest of R33 in
-r33_manifest.txt. The file
+r33_manifest.txt, and r34_clock_gating.rst (R34 to R36), with the
+hand-off manifest of R36 in r36_manifest.txt. The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.

@@ -10,47 +10,128 @@ slot buffers and two process images that the host reads and writes over a
 SRAMs, memory BIST and four scan chains. The radio track is a hardened
 partition placed five times.
 
-![Merged GDS of the chip without fill (run R32): pad ring, seal ring, the five tracks' cells and slot buffers, the three center SRAMs and the chip logic between them](runs/chip_gds.png)
+![Merged GDS of the chip without fill (run R36): pad ring, seal ring, the five tracks' cells and slot buffers, the three center SRAMs and the chip logic between them](runs/chip_gds.png)
 
-**Release 1.3 is not signed off at the chip level.** The track signs off
-(SIGNOFF PASS in runs R32 and R33, and in the release run R33). The chip
-passes every check of sign-off but one: the mutant score, 25 of 30
-caught where 26 are needed. The item stands open in signoff/pending
-under a `tool:` reason. Sign-off proves each mutant under a CPU limit of
-20 s that its `patience` setting does not raise (runs R20 and R26), so
-none of the chip's survivors is decided there. The project's own miters
-(`make miter`, tests/miter) stand in for that proof. They prove two of
-the five survivors equal and find no difference for the other three
-within what the chip drives, and no directed case catches them (design
-review, section 4). Every own check passes.
+**Release 1.4 is not signed off.** It gates the clock of every unit
+and takes the chip's workload power from 75.1 to 31.5 mW (sign-off,
+run R36), against the target of 50 mW. The track passes every check of
+sign-off but its mutant score: the gated RTL moved the draw, and the
+track now catches 25 of its 30 mutants where 26 are needed (26 in
+release 1.3), as the chip does. The chip also fails sign-off's `rtl` check on 595 registers. Its
+synthesis had re-encoded the state register of `mbist_ctrl`
+and merged equal BIST registers, and the
+differing registers read those (a reading of the reports, not a proof),
+while the equivalence check and the gate-level simulations of the same
+netlists pass. These items stand open in signoff/pending. The bench is locked in
+this release, so the project's own miters (`make miter`, tests/miter)
+answer the mutant survivors (design review, section 4). Of the 23 gated
+units, 20 are proved equal to their release 1.3 RTL
+(`make gating-proofs`); `chan_filter`, `timing_rec` and the track as a
+whole are undecided within the proof's limits. The read slack at the
+chip's three SRAMs fell by 0.22 to 0.33 ns against release 1.3.
 
 ## Targets and results
 
 Each figure names the run that produced it (runs/index.rst and the run
-records in runs/). Run R32 built both levels from a clean clone of the
-repository at commit e976de2 and signed them off; R33, the working
-build of the same commit, has R32's chip database byte for byte and ran
-the record, release and power work (runs/r30_track_views.rst). The RTL
-is frozen at commit 718ebe1.
+records in runs/). Run R36 built both levels from a clean clone of the
+repository at commit ee4aba0 with `make signoff`, and the sign-off of
+both levels and the own checks then ran in that clone
+(runs/r34_clock_gating.rst). The RTL of release 1.4 is that of
+commit a476685, the clock gates of section 10 of the plan, on the RTL
+frozen at 718ebe1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.741 ns; chip +0.108 ns (func and mbist), shift +21.020 ns | R32, R33 sign-off |
-| Hold and removal, every mode and corner | slack >= 0 | track +0.043 ns; chip +0.023 ns (shift, fast) | R32, R33 sign-off |
-| Chip through the track views against flat timing | within 0.025 ns (plan 5.5) | within 0.013 ns on the 10 worst paths into and out of the tracks, each mode, corner and check | tests/flat_timing, R33 |
-| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | R33 bench workload |
-| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency, R33 |
-| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | R33 bench mbist |
-| Scan chains | four, lengths within 5% | 1,831 to 1,832 flops; flush passes on the routed chip and track netlists | tests/scan_flush, R33 |
-| No test logic at macro pins | none | no scan or MBIST mux on any path to or from a macro pin | tests/macro_paths R33, tests/memory_paths R33 |
-| Square core, utilization | 53% (52% to 54%) | 1,625.3 um core, 2,352 um die (5,531,904 um2); 52.9% on the routed databases | tests/utilization, R33 |
-| Radio port, chip's share | 35% of the sclk period (14.85 ns) | inputs 9.37 ns, outputs 10.58 ns at the slow corner; no delay cell on a radio input | tests/budgets and tests/radio_inputs, R33 |
-| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R32, R33 sign-off |
-| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.037%, chip 0.42% at 75.1 mW | R33 sign-off |
-| Current density | within the LEF's DC limits | worst ratio 0.272 (chip Metal1), track 0.092, supply pads 0.064 | tests/current_density, R33 |
-| DRC and LVS | clean | track and chip: 0 markers, LVS pass | R32, R33 sign-off |
-| Mutants | at least 85% caught | track 26 of 30; chip 25 of 30 (open, `tool:`) | R32, R33 sign-off |
-| Cell count | about 31,000 (estimate) | 43,757 (5 x 6,364 track + 11,937 chip logic cells) at TAPS 12 | R33 sign-off |
+| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.081 ns; chip +0.142 ns (func and mbist), shift +20.968 ns | R36 sign-off |
+| Hold and removal, every mode and corner | slack >= 0 | track +0.027 ns; chip +0.007 ns (func, fast) | R36 sign-off |
+| Workload power, typical corner | at most 50 mW (release 1.4) | chip 31.487 mW with five tracks at 3.487 mW each (75.107 in R33) | R36 sign-off |
+| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | R36 bench workload |
+| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency, R36 |
+| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | R36 bench mbist |
+| Scan chains | four, lengths within 5% | 1,830 to 1,831 flops; flush passes on the routed chip and track netlists | tests/scan_flush, R36 |
+| No test logic at macro pins | none | no scan or MBIST mux on any path to or from a macro pin | tests/macro_paths, R36 |
+| SRAM read paths | no cost from test logic or gates | slot buffer +3.685 ns (+3.405 in R33); chip SRAMs +1.601 to +2.953 ns, 0.22 to 0.33 ns below R33 (open) | tests/memory_paths, R36 |
+| Square core, utilization | 53% (52% to 54%) | 1,625.3 um core, 2,352 um die; 53.5% on the routed databases | tests/utilization, R36 |
+| Radio port, chip's share | 35% of the sclk period (14.85 ns) | inputs 9.15 ns, outputs 11.02 ns at the slow corner; no delay cell on a radio input | tests/budgets and tests/radio_inputs, R36 |
+| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R36 sign-off |
+| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.026%, chip 0.15% | R36 sign-off |
+| Current density | within the LEF's DC limits | worst ratio 0.246 (chip Metal1), track 0.085, supply pads 0.021 | tests/current_density, R36 |
+| DRC and LVS | clean | track and chip: 0 markers, LVS pass | R36 sign-off |
+| Mutants | at least 85% caught | track 25 of 30 (open); chip 25 of 30 (open, `tool:`) | R36 sign-off |
+| Gated units equal to release 1.3 | every unit proved | 20 of 23 proved; chan_filter, timing_rec and track undecided | tests/gating |
+| Cell count | about 31,000 (estimate) | 43,608 (5 x 6,345 track + 11,883 chip logic cells) at TAPS 12 | R36 sign-off |
+
+## Release 1.4
+
+Release 1.4 gates the clock of each unit's registers. Its layout and
+sign-off figures are those of run R36, `make signoff` in a clean clone
+at commit ee4aba0 with 8 threads, which rebuilt both levels from empty
+build folders in 72 minutes. The sign-off runs were then started by
+hand in that clone, in the Makefile's order, since the track's had
+already run beside the chip's flow; the commits after ee4aba0 change
+documents, tests, signoff/pending and runs/ only. The track's plain
+sign-off gave SIGNOFF FAIL (27 passed; failed: mutants, and the record
+check on its moved cell area, power, setup and wire length). The runs
+with `--record` renewed runs/signoff.csv and gave the track SIGNOFF OPEN
+(27 passed; open: mutants) and the chip SIGNOFF FAIL (27 passed; failed:
+rtl, levels; open: mutants). `signoff run --release` gave the track
+SIGNOFF FAIL (failed: mutants, record, being run before the renewal) and
+the chip SIGNOFF FAIL (28 passed, the record check against the renewed
+file among them; failed: mutants, rtl, levels). `make handoff` wrote 25
+views from R36's databases (runs/r36_manifest.txt), and every own check
+passed. The run record is runs/r34_clock_gating.rst (R34 to R36).
+
+Changed since release 1.3:
+
+* Clock gates in every unit: 13 in each track and 16 at the chip level,
+  each an `sg13g2_slgcp_1` with `scan_en` on its test enable, whose
+  enables are the OR of every load condition of their registers (plan
+  section 10, design review section 5). The synchronizers, the slot
+  timer's counters, the packet decoder's state, the SRAM read capture
+  registers and the `hclk_rx` domain stay on the free-running clock.
+* The workload power fell from 75.107 to 31.487 mW. Each track draws
+  3.487 mW (8.457 in R33) and the chip level 14.05 mW without the tracks
+  (32.82 in R33). The prediction of plan section 10.7 was 27.4 mW.
+* `make gating-proofs` (tests/gating) proves 20 of the 23 gated units
+  equal at every output to their release 1.3 RTL with the gates modelled
+  as clock enables, and fails on a copy with `dl_start` dropped from
+  `frame_tx`'s enable. `chan_filter` (no difference to depth 23),
+  `timing_rec` (depth 9) and the track as a whole (depth 32) are
+  undecided.
+* The clock tree stages list the gates' nets, split clock buffers over
+  the fanout of 8, give registers on inner tree nets a leaf buffer and
+  size tree buffers near their loads down. A track input that misses
+  hold at the chip's tree stage while a load beside it is near setup
+  gets its own branch, so that hold repair no longer delays a shared
+  driver (hold3573 at `cfg_track_reset[2]` in R33).
+* `make activity` counts every gate's open cycles, and
+  `make gating-prediction` prices each gate from R33's power.
+
+Still open:
+
+* The chip's `rtl` check (signoff/pending): synthesis re-encoded
+  `u_mbist_ctrl.state_q` as a state machine, which needs a new synthesis
+  and layout to undo.
+* Mutants at both levels: the track catches 25 of 30 where 26 are
+  needed, and the chip 25 of 30 as before. The new survivors are
+  answered by the miters in design review section 4.
+* The read slack at the chip's three SRAMs fell by 0.22 to 0.33 ns
+  (+1.601 ns at `u_pimg_in`) because the memory port registers, now
+  behind their gate, were placed farther from the macro pins: the
+  routed address and data wiring of `u_pimg_in` grew from 7,833 to
+  20,897 um. The plan holds the gates to no cost on the memory paths,
+  so this stands open.
+* The track's setup slack fell from +0.741 to +0.081 ns, on the
+  recovery of the collar's registers from `rst_n`, whose input budget
+  counts from the mean register clock arrival, which rose from about
+  1.05 to 1.40 ns with the gate trees. The chip's register clock
+  arrivals spread over 0.863 ns at the slow corner (0.454 in R33) and
+  the track's over 0.185 ns (0.061), since the tree builder balances
+  gated and free branches only coarsely.
+* The radio outputs take 11.02 of their 14.85 ns (10.58 in R33), since
+  the track's output arcs grew by 0.4 ns with its gate trees.
+* The cell count, ATPG and bench time items of release 1.3 stand as
+  before.
 
 ## Release 1.3
 
@@ -212,39 +293,32 @@ committed.
 
 ## Status
 
-Open in this release:
+Open in release 1.4, each in signoff/pending or listed above:
 
-* Chip mutants: 25 of 30 caught, 26 needed (signoff/pending, `tool:`).
-  Sign-off's proofs run under a fixed CPU limit of 20 s, and without it
-  they decided only survivor 10 (not equal, at a macro pin) in 25
-  minutes. The own miters prove survivors 7 and 19 equal. Survivors 0,
-  10 and 27 differ only for inputs that the chip never drives, but no
-  proof under those rules finished in 600 s, and `make miter` fails
-  while a check is undecided.
-* The track's seven survivors (26 of 30 caught, which passes) are open
-  too. Its mutant 96 has the same early reset release as the chip's
-  mutant 0, and BMC found no difference for the others to depth 10 to
-  15. The miter of track mutant 94 was added after release 1.1.
-* Every clock of both levels runs ungated, so the clock tree and the
-  registers draw 85% of the 75.1 mW whether or not their unit has work
-  (runs/r33_power.rst).
-* The cell count is about 43,800 against the planned 31,000, with TAPS at
-  its smallest value of 12 (design review DR-11, run record R2).
+* Mutants: the track 25 of 30 and the chip 25 of 30, 26 needed at each
+  level (signoff/pending; the chip's row under `tool:`, since sign-off's
+  proofs run under a fixed CPU limit of 20 s).
+* The chip's `rtl` check, after synthesis re-encoded `mbist_ctrl`'s
+  state register (signoff/pending).
+* Gated units undecided by `make gating-proofs`: `chan_filter`,
+  `timing_rec` and the track as a whole.
+* The chip's SRAM read slack below release 1.3's (section Release 1.4).
 * No ATPG pattern set is generated; the scan chains are checked by a
   flush test.
-* The seven bench runs take 25 to 35 s together on the RTL, above the 25
-  s sought beside a four-thread flow and within sign-off's 40 s: 27.5 s
-  beside the track's four-thread detailed route, 26.0 s in R22 and 34.9 s
-  on the idle machine, whose speed varied by half between runs of the
-  same code. The bench's own code is about 4% of a run, and the rest is
-  the RTL's air traffic, whose length the frame rules fix.
+* The cell count is about 44,000 against the planned 31,000, with TAPS
+  at its smallest value of 12 (design review DR-11).
+* The seven bench runs took 29 s together on the RTL in R36's track
+  sign-off, within sign-off's 40 s and above the 25 s sought.
 
 ## RTL freeze
 
 The RTL is frozen at commit 718ebe1, the slot_sched join fix, which the
-unit test tests/sched join called for. Every run from R10 on used it. A
-later RTL change needs a reason from a report, a review or a failing
-test, named in its commit.
+unit test tests/sched join called for. Every run from R10 to R33 used
+it. Release 1.4's clock gates (commits 25b8925, 51b1b2e, ae6f5dc,
+5343ca4, 47bc0a7, 536f6af and 7dc9bf1, merged at a476685) change the
+RTL for the reason that the power record runs/r33_power.rst gives, as
+each of their messages says. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Using the repository
 
