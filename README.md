@@ -63,7 +63,8 @@ frozen at 718ebe1.
 
 ## Release 1.4
 
-Release 1.4 gates the clock of each unit's registers. Its layout and
+Release 1.4 is commit 73f9c05. It gates the clock of each unit's
+registers. Its layout and
 sign-off figures are those of run R36, `make signoff` in a clean clone
 at commit ee4aba0 with 8 threads, which rebuilt both levels from empty
 build folders in 72 minutes. The sign-off runs were then started by
