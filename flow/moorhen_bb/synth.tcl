@@ -62,11 +62,41 @@ setattr -set keep 1 t:sg13g2_IOPad*
 # ==========================================================================
 
 # Generic synthesis, flat below the top
-synth -top moorhen_bb -flatten -extra-map +/choices/kogge-stone.v -run :fine
-synth -top moorhen_bb -flatten -extra-map +/choices/kogge-stone.v -run fine:
+# These are the steps of Yosys's synth script, changed so that every register
+# keeps its RTL name and encoding and the layout can be proved against the
+# RTL register by register (sign-off's rtl check). Equal registers stay apart
+# (-keepdc, as no register has an initial value), since merging the equal
+# bits behind the memories' bist_din pins left 595 registers unproved in
+# run R36. The fsm pass is left out, so that u_mbist_ctrl.state_q keeps its
+# binary code.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -keepdc
+abc
+opt -fast -keepdc
+hierarchy -check
+check
 chformal -remove
 delete t:\$print
-opt -purge
+opt -purge -keepdc
 
 # Register names
 # Each flip-flop is named after the register bit that it drives, so that
@@ -77,7 +107,7 @@ yosys rename -wire t:*DFF*
 # Flip-flops and latches
 techmap -map $kit_platform/cells_latch.v
 dfflibmap -liberty $cell_lib {*}$dont_use
-opt
+opt -keepdc
 setundef -zero
 
 # Logic mapping for delay
