@@ -87,11 +87,22 @@ signoff: track-final chip-final
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# The release bars, after make signoff. These runs go under build/release, so
+# that the chip's levels check still reads the track's own run under
+# build/signoff.
+.PHONY: signoff-release
+signoff-release: track-final chip-final
+	status=0; \
+	signoff run signoff/track.toml --release -j $(THREADS) --out build/release/track || status=1; \
+	signoff run signoff/moorhen_bb.toml --release -j $(THREADS) --out build/release/moorhen_bb || status=1; \
+	exit $$status
+
 # After a change that moves the figures: renews runs/signoff.csv, which is
-# then committed with the reason in its message
+# then committed with the reason in its message. These runs too go under
+# their own folder, beside the sign-off runs that the levels check reads.
 .PHONY: signoff-record
 signoff-record: track-final chip-final
 	status=0; \
-	signoff run signoff/track.toml --record -j $(THREADS) || status=1; \
-	signoff run signoff/moorhen_bb.toml --record -j $(THREADS) || status=1; \
+	signoff run signoff/track.toml --record -j $(THREADS) --out build/record/track || status=1; \
+	signoff run signoff/moorhen_bb.toml --record -j $(THREADS) --out build/record/moorhen_bb || status=1; \
 	exit $$status

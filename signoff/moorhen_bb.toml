@@ -54,11 +54,14 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # ==========================================================================
 
 # The hardened track, placed five times
+# Its verdict comes from the track's own sign-off run, never from a release
+# or record run of it.
 [[macro]]
-name = "track"
-lef  = "$track_views/track.lef"
-gds  = "$track_views/final.gds"
-lib  = { slow = "$track_views/track_slow.lib", typical = "$track_views/track_typ.lib", fast = "$track_views/track_fast.lib" }
+name   = "track"
+lef    = "$track_views/track.lef"
+gds    = "$track_views/final.gds"
+report = "build/signoff/track/report.json"
+lib    = { slow = "$track_views/track_slow.lib", typical = "$track_views/track_typ.lib", fast = "$track_views/track_fast.lib" }
 
 # ==========================================================================
 # Pads
