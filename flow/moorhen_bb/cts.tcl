@@ -90,9 +90,10 @@ clock_tree_synthesis -clk_nets $tree_nets \
   -dont_use_dummy_load
 
 # Inner branches: nets of the clk tree that drive only tree buffers and
-# have room for two more pins. The tree is walked down from the root of its
-# register part, which the builder names after the root net, so that the
-# tracks' branches and the host receive clock's tree are left out.
+# have room for an SRAM's two clock pins within the fanout of 8. The tree is
+# walked down from the root of its register part, which the builder names
+# after the root net, so that the tracks' branches and the host receive
+# clock's tree are left out.
 set root [$block findNet "[lindex $tree_nets 0]_regs"]
 if {$root eq "NULL"} {
   set root [$block findNet [lindex $tree_nets 0]]
@@ -130,29 +131,92 @@ while {[llength $frontier]} {
   }
 }
 
-# Each SRAM takes the nearest inner branch
+# Clock arrivals of the branches and of the SRAMs' capture registers
+set ::clock_tree_built 1
+read_sdc constraints/moorhen_bb/func.sdc
+estimate_parasitics -placement
+set arrival {}
+foreach buffer $branches {
+  dict set arrival $buffer [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+}
+
+# Each SRAM takes the nearest free inner branch that clocks it at least
+# sram_lead ahead of its earliest capture register, else the earliest one,
+# and the 512-word SRAMs, whose read is the slower, choose first.
+# The read data leaves about 5.4 ns after A_CLK at the slow corner, and the
+# capture registers load it straight from A_DOUT, so their clock's lead over
+# the macro's is read slack. The gated registers left the main tree shallower
+# in run R36, and from the nearest branch the lead at the slow corner fell
+# from 0.57-0.79 ns (R33) to 0.32-0.47 ns.
+set sram_lead 0.8
+set sram_order {}
+foreach {clock bist_clock} $sram_clock_pins {
+  set words [string match *512x32* [[[$clock getInst] getMaster] getName]]
+  lappend sram_order [list $words $clock $bist_clock]
+}
+set sram_clock_pins {}
+foreach entry [lsort -integer -decreasing -index 0 $sram_order] {
+  lappend sram_clock_pins [lindex $entry 1] [lindex $entry 2]
+}
 foreach {clock bist_clock} $sram_clock_pins {
   set macro [[$clock getInst] getName]
+  set capture_arrival INF
+  foreach iterm [[$clock getInst] getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_inst [$load getInst]
+        if {[string match sg13g2_buf_* [[$load_inst getMaster] getName]]} {
+          lappend nets [[$load_inst findITerm X] getNet]
+        } elseif {[[$load getMTerm] getName] eq "D"} {
+          set time [get_property [get_pins [$load_inst getName]/CLK] arrival_max_rise]
+          if {$capture_arrival eq "INF" || $time < $capture_arrival} {
+            set capture_arrival $time
+          }
+        }
+      }
+    }
+  }
+  if {$capture_arrival eq "INF"} {
+    error "cts: no capture register clock arrival for $macro"
+  }
   set pin_box [$clock getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best {}
+  set earliest {}
   foreach buffer $branches {
     lassign [$buffer getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
+    set time [dict get $arrival $buffer]
+    if {$time <= $capture_arrival - $sram_lead && ($best eq "" || $distance < [lindex $best 0])} {
       set best [list $distance $buffer]
     }
+    if {$earliest eq "" || $time < [lindex $earliest 0]} {
+      set earliest [list $time $buffer $distance]
+    }
+  }
+  if {$best eq "" && $earliest eq ""} {
+    error "cts: no inner clock branch for $macro"
   }
   if {$best eq ""} {
-    error "cts: no inner clock branch for $macro"
+    set best [list [lindex $earliest 2] [lindex $earliest 1]]
   }
   set buffer [lindex $best 1]
   set net [[$buffer findITerm X] getNet]
   $clock connect $net
   $bist_clock connect $net
   set branches [lsearch -all -inline -not -exact $branches $buffer]
-  puts [format "cts: %-36s clocked from %s, %.0f um away" $macro [$net getName] [expr {[lindex $best 0] / 1000.0}]]
+  puts [format "cts: %-36s clocked from %s, %.0f um away, %.3f ns ahead of its capture registers" \
+    $macro [$net getName] [expr {[lindex $best 0] / 1000.0}] [expr {$capture_arrival - [dict get $arrival $buffer]}]]
 }
 
 # Track clock pins

@@ -74,7 +74,7 @@ def run_session(args, out, level, mode, corner):
     text = run_tool(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(here / "memory_timing.tcl")],
                     env, log, args.timeout, name)
 
-    session = {"macros": {}, "groups": {}, "unannotated": [], "done": False, "tracks": None}
+    session = {"macros": {}, "groups": {}, "leads": {}, "unannotated": [], "done": False, "tracks": None}
     complaints = []
     listing = False
     for line in text.splitlines():
@@ -101,6 +101,8 @@ def run_session(args, out, level, mode, corner):
             session["groups"][(instance, group, check)] = {
                 "pins": int(pins), "ends": int(ends), "slack": None if slack == "none" else float(slack),
                 "start": start.strip("{}"), "end": end.strip("{}")}
+        elif fields[:1] == ["lead"] and len(fields) == 4:
+            session["leads"][fields[1]] = float(fields[3]) - float(fields[2])
         elif fields[:1] == ["tracks"] and len(fields) == 2:
             session["tracks"] = int(fields[1])
         elif line == "session done":
@@ -130,6 +132,10 @@ def run_session(args, out, level, mode, corner):
     if inside:
         raise CheckError(f"{name}: {len(inside)} drivers without parasitics in {spef}, first {inside[0]}")
 
+    if mode == "func":
+        for instance in expected:
+            if instance not in session["leads"]:
+                raise CheckError(f"{name}: no read clock arrivals for {instance} ({log})")
     for instance in expected:
         for group in mode_groups[mode]:
             for check in ("setup", "hold"):
@@ -198,7 +204,9 @@ def report(args, sessions, wiring, macro_paths):
                  "and fast (1.32 V, -40 C) corners with 5% OCV. OpenSTA read the routed netlists with the "
                  "parasitics that sign-off extracted and the constraints of each mode, mode func for the "
                  "functional pins and mode mbist for the BIST port. Read data is timed from A_DOUT to the capture "
-                 "flops. The five slot buffers share the track's one routed view, so one row stands for all of them.")
+                 "flops, and the clock lead is the capture flop's clock arrival less the SRAM's (A_CLK) on that "
+                 "path, both late, which the read slack follows. The five slot buffers share the track's one "
+                 "routed view, so one row stands for all of them.")
     lines.append("")
     rows = []
     for corner in corners:
@@ -209,10 +217,11 @@ def report(args, sessions, wiring, macro_paths):
                          slack_text(sessions, level, "func", corner, instance, "inputs", "hold"),
                          slack_text(sessions, level, "func", corner, instance, "dout", "setup"),
                          slack_text(sessions, level, "func", corner, instance, "dout", "hold"),
+                         f"{sessions[f'{level}_func_{corner}']['leads'][instance]:+.3f}",
                          slack_text(sessions, level, "mbist", corner, instance, "bist", "setup"),
                          slack_text(sessions, level, "mbist", corner, instance, "bist", "hold")])
     lines += table(["SRAM", "Corner", "Inputs setup", "Inputs hold", "Read setup", "Read hold",
-                    "BIST setup", "BIST hold"], rows, 2)
+                    "Clock lead", "BIST setup", "BIST hold"], rows, 2)
     lines.append("")
 
     lines.append("Each functional input (A_ADDR, A_DIN, A_MEN, A_WEN, A_REN) is traced back through buffers and "

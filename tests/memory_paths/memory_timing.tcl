@@ -78,6 +78,15 @@ proc report_group {instance group option pins} {
       set worst {none - -}
     }
     puts [format "group %s %s %s %d %d %s" $instance $group $check [llength $pins] [dict size $ends] $worst]
+
+    # Read data: the late clock arrivals at the macro and at the capture
+    # register of the worst path, whose difference the read slack follows
+    if {$group eq "dout" && $check eq "setup" && [lindex $worst 0] ne "none"} {
+      set capture [file dirname [lindex $worst 2]]
+      puts [format "lead %s %.3f %.3f" $instance \
+        [get_property [get_pins $instance/A_CLK] arrival_max_rise] \
+        [get_property [get_pins $capture/CLK] arrival_max_rise]]
+    }
   }
 }
 
