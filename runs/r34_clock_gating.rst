@@ -113,8 +113,9 @@ The chip's worst setup path (+0.142 ns, func, slow) runs from the
 slot timer's free-running ``subcycle[1]`` through a hold delay cell
 (hold3722, 0.61 ns) into the gated retry state of ``slot_sched``. The
 tree stage's hold repair put that cell at the register's output, since
-the register's loads behind the schedule gate are clocked earlier than
-the register itself. It is the same kind of shared driver as release
+the register's loads behind the schedule gate are clocked later than
+the register itself (2.397 against 2.103 ns at the slow corner, the
+register's only load being the logic towards them). It is the same kind of shared driver as release
 1.3's hold3573, but on a chip register with no track pin beside it, so
 the new branch rule did not apply (it found no track input to branch in
 R36). The chip's worst hold (+0.007 ns, func, fast) is a scan hop from
@@ -142,10 +143,18 @@ R33), since the track's clock-to-``rf_txd`` arc grew from 1.71 to
 2.11 ns at the slow corner with the gate trees, and the inputs 9.15 ns
 (9.37). The read slack at the chip's SRAMs fell from +3.280, +1.820 and
 +2.024 ns to +2.953, +1.601 and +1.731 ns (``u_hop_table``,
-``u_pimg_in``, ``u_pimg_out``), with the routed address and data wiring
-of ``u_pimg_in`` up from 7,833 to 20,897 um, because the memory ports'
-registers behind their gate were placed farther from the macro pins.
-That is a cost on the functional memory paths and stays open.
+``u_pimg_in``, ``u_pimg_out``). The read path runs from ``A_CLK``
+through the macro's 5.4 ns clock-to-``A_DOUT`` straight into the
+capture registers, so its slack follows the lead of the capture
+registers' clock over the macro's. That lead (late arrivals at the slow
+corner) fell from 0.734, 0.565 and 0.785 ns in R33 to 0.357, 0.315 and
+0.467 ns, as the free-running capture registers now sit in a shallower
+tree while each SRAM kept the nearest branch of the top four levels.
+This cause was read later with OpenSTA on R33's and R36's netlists and
+sign-off parasitics (run record r37_release.rst). The routed address and
+data wiring of ``u_pimg_in`` grew from 7,833 to 20,897 um, which the
+first reading had taken for the cause, but the input slack stays above
+5.8 ns. That is a cost on the functional memory paths and stays open.
 
 5 Power
 =======
@@ -287,7 +296,7 @@ mutant score the new draw.
 * The chip's worst enable path to a gate was not extracted apart from
   sign-off's pass of every endpoint.
 * The memory-path table's read slack at the chip's SRAMs is below R33's,
-  and the memory port registers were not placed again.
+  and the SRAM clocks were not hung again in this release's R36.
 * The runs used 8 threads (R32 used 4); R36 was not repeated to show
   that its databases repeat exactly.
 * The hand-off views were built with ``make handoff`` on R36's
