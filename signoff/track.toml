@@ -48,6 +48,16 @@ name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ==========================================================================
+# Reset testbench
+# ==========================================================================
+
+# Resets of the track at chosen cycles of its traffic, which the chip bench
+# does not reach; it counts for coverage and mutants, not at a release
+[[extra_bench]]
+top   = "track_resets_tb"
+files = ["tb/air_pkg.sv", "tests/track_resets/track_resets_tb.sv"]
+
+# ==========================================================================
 # Partition ports
 # ==========================================================================
 
