@@ -368,8 +368,11 @@ Release 1.3's chip mutants 7 and 19 are no longer drawn, and the numbers
 checks of release 1.4 model each clock gate as a clock enable, as the
 gating proofs do.
 
-On the track, release 1.4's draw catches 25 of 30 mutants (the bar is
-26) and 15 of 20 control mutants. Track mutants 21, 22 and 30 and control
+On the track, release 1.4's draw catches 25 of 30 mutants with the chip
+testbench (the bar is 26) and 15 of 20 control mutants. The track reset
+testbench (tests/track_resets), an extra bench of the track's sign-off,
+catches mutants 11 and 29 as well, which takes the track to 27 of 30
+outside a release run, where extra benches do not count. Track mutants 21, 22 and 30 and control
 mutant 97 are release 1.3's track 22, 23 and 31 and control 96, and
 control mutants 91 and 94 are unchanged. Track mutants 11 and 29 and
 control mutants 95 and 103 are new, and release 1.3's track 30 is not in
@@ -474,7 +477,10 @@ no difference up to the depth given.
        a detection (depth 53). Track scope: PDR undecided.
      - A track reset clears ``rx_enable``, and the first window after it
        follows a receive control word whose ``align`` clears the flag in
-       both copies. Open, no pin trace known.
+       both copies, so no run of the chip testbench reaches it. The track
+       reset testbench opens a window before any downlink, which the
+       track's ports allow, and fails on the stray bad-CRC verdict.
+       Caught outside a release.
    * - track 21 (22 in release 1.3)
      - ``ul_open`` stuck at 1 in the receive window logic.
      - BMC to depth 15.
@@ -493,7 +499,9 @@ no difference up to the depth given.
        depth 25, PDR undecided.
      - ``pd_mover`` ends an access when ``TRACK_RESET`` rises, and no
        request reaches a track in reset or in the two cycles after it,
-       so the stray ack is never taken. Open, no pin trace known.
+       so the stray ack is never taken in the chip testbench. The track
+       reset testbench resets the track within a center read and fails
+       on the ``buf_ack`` during the reset. Caught outside a release.
    * - track 30 (31 in release 1.3)
      - ``start_receive`` inverted as the condition that clears
        ``receive_pending``.
