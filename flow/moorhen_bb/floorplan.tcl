@@ -24,11 +24,61 @@ remove_buffers
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins */sg13g2_tiehi/L_HI]
 
+# Reset ties shared by bank
+# Every flop has a reset pin, and the repair above gives each flop without a
+# reset a tie cell of its own: 1,175 of them, 8,500 um2 or 2.8% of the chip's
+# cells in run R38, whose global route stood at 53.99% utilization against
+# the plan's 54% at most. The flops of one register bank share a tie
+# instead, eight at most as Liberty's fanout limit allows, in the order of
+# their names.
+set block [ord::get_db_block]
+set reset_ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} {
+    continue
+  }
+  set net [[$inst findITerm L_HI] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "RESET_B"} {
+    continue
+  }
+  set register [[[lindex $loads 0] getInst] getName]
+  set bank [regsub {\$.*} [regsub -all {\\?\[[0-9]+\\?\]} $register ""] ""]
+  dict lappend reset_ties $bank [list $register $inst]
+}
+set tie_count 0
+set tie_removed 0
+dict for {bank members} $reset_ties {
+  set members [lsort -dictionary -index 0 $members]
+  for {set first 0} {$first < [llength $members]} {incr first 8} {
+    set group [lrange $members $first [expr {$first + 7}]]
+    set shared [[[lindex $group 0 1] findITerm L_HI] getNet]
+    foreach member [lrange $group 1 end] {
+      set tie [lindex $member 1]
+      set net [[$tie findITerm L_HI] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $shared
+        }
+      }
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+      incr tie_removed
+    }
+    incr tie_count
+  }
+}
+puts "floorplan: [dict size $reset_ties] register banks share $tie_count reset ties, $tie_removed removed"
+
 # ==========================================================================
 # Scan swap
 # ==========================================================================
-
-set block [ord::get_db_block]
 
 # Registers kept out of scan
 # The SRAM read-capture registers load straight from DOUT, so a scan mux there
