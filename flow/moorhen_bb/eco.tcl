@@ -1,5 +1,5 @@
 # ==========================================================================
-# eco.tcl: setup and electrical repair of the routed chip
+# eco.tcl: setup, hold and electrical repair of the routed chip
 # ==========================================================================
 
 source flow/moorhen_bb/views.tcl
@@ -136,6 +136,42 @@ proc eco_buffer_antenna_pins {report} {
   return $buffered
 }
 
+# Endpoints short of hold, each behind a delay cell beside its pin
+# The tree stage repairs hold on estimates. In run R39 the routed chip's
+# extracted wires left the phase inputs of two tracks 0.028 and 0.010 ns
+# short at the fast corner. A delay cell on the branch to the pin alone
+# delays no other load, and it goes in only where setup has room for it.
+proc eco_delay_hold_pins {margin setup_room} {
+  set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+               -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set delayed 0
+  foreach path $paths {
+    set pin  [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [eco_find_inst [file dirname $name]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for hold endpoint $name"
+    }
+    set iterm [$inst findITerm [file tail $name]]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup < $setup_room} {
+      puts [format "eco: %s hold %.3f ns left, setup %.3f ns" $name [get_property $path slack] $setup]
+      continue
+    }
+    set box [$iterm getBBox]
+    incr delayed
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[$iterm getNet] getName] -load_pins $pin \
+      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+      -buffer_name eco_hold_delay_$delayed -net_name eco_hold_net_$delayed
+    puts [format "eco: %s hold %.3f ns, setup %s ns, delay cell eco_hold_delay_%d" \
+      $name [get_property $path slack] $setup $delayed]
+  }
+  puts "eco: [llength $paths] endpoints within $margin ns of hold, $delayed delayed"
+}
+
 # Instances by the names that reports print, with or without escapes
 proc eco_find_inst {name} {
   set block [ord::get_db_block]
@@ -151,6 +187,7 @@ set before [chip_snapshot]
 global_route -start_incremental
 eco_upsize_drivers
 repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
+eco_delay_hold_pins 0.03 1.5
 chip_pull_into_rows
 detailed_placement
 set to_route [chip_release_touched_nets $before]
