@@ -144,11 +144,21 @@ proc eco_buffer_antenna_pins {report} {
 proc eco_delay_hold_pins {margin setup_room} {
   set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
                -endpoint_path_count 1 -unique_paths_to_endpoint]
-  set delayed 0
+
+  # Endpoints first: the paths go stale once a cell is inserted
+  set endpoints {}
   foreach path $paths {
-    set pin  [get_property $path endpoint]
-    set name [get_full_name $pin]
-    if {[get_property $pin is_port]} {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      lappend endpoints [list [get_full_name $pin] [get_property $path slack] [get_property $pin slack_max]]
+    }
+  }
+
+  set delayed 0
+  foreach endpoint $endpoints {
+    lassign $endpoint name hold setup
+    if {$setup ne "INF" && $setup < $setup_room} {
+      puts [format "eco: %s hold %.3f ns left, setup %.3f ns" $name $hold $setup]
       continue
     }
     set inst [eco_find_inst [file dirname $name]]
@@ -156,20 +166,14 @@ proc eco_delay_hold_pins {margin setup_room} {
       error "eco: no instance for hold endpoint $name"
     }
     set iterm [$inst findITerm [file tail $name]]
-    set setup [get_property $pin slack_max]
-    if {$setup ne "INF" && $setup < $setup_room} {
-      puts [format "eco: %s hold %.3f ns left, setup %.3f ns" $name [get_property $path slack] $setup]
-      continue
-    }
     set box [$iterm getBBox]
     incr delayed
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[$iterm getNet] getName] -load_pins $pin \
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[$iterm getNet] getName] -load_pins [get_pins $name] \
       -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
       -buffer_name eco_hold_delay_$delayed -net_name eco_hold_net_$delayed
-    puts [format "eco: %s hold %.3f ns, setup %s ns, delay cell eco_hold_delay_%d" \
-      $name [get_property $path slack] $setup $delayed]
+    puts [format "eco: %s hold %.3f ns, setup %s ns, delay cell eco_hold_delay_%d" $name $hold $setup $delayed]
   }
-  puts "eco: [llength $paths] endpoints within $margin ns of hold, $delayed delayed"
+  puts "eco: [llength $endpoints] endpoints within $margin ns of hold, $delayed delayed"
 }
 
 # Instances by the names that reports print, with or without escapes

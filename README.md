@@ -345,11 +345,13 @@ levels, and the floorplan and scan-target check. Other targets:
 | `make track-final`, `make chip-final` | each level to routed GDS |
 | `make chip-eco` | the chip's ECO on the routed database (part of `chip-final`) |
 | `make signoff` | every level from a clean checkout, sign-off against runs/signoff.csv, and the own checks |
-| `make signoff-record` | the same builds and sign-off with `--record`, after a change that moves the figures |
+| `make signoff-record` | the same builds and sign-off with `--record` into build/record, after a change that moves the figures |
+| `make signoff-release` | `signoff run --release` at both levels into build/release, after `make signoff` |
 | `make own-checks` | the project's own checks on the built databases |
 | `make handoff` | the hand-off views of both levels into build/handoff, with a manifest |
 | `make pad-list` | the package pin list, doc/pads.rst, from the routed chip |
 | `make memory-paths`, `make budgets`, `make cells-by-unit` | the memory-path, budget and cell tables of doc/plan.rst |
+| `tests/track_resets/run.sh` | the track reset testbench, an extra bench of the track's sign-off, on its own |
 | `make miter`, `make miter-bad` | miters of the surviving mutants (tests/miter), and the same on a mutant that the bench catches |
 | `make freq-clamp`, `make freq-clamp-bad` | whether freq_disc can reach its clamps, and the same with the clamp lowered to 200 |
 | `make track-view-rc` | each corner's total net capacitance of the parasitics that the track's views come from, beside sign-off's |
