@@ -142,15 +142,26 @@ proc eco_buffer_antenna_pins {report} {
 # short at the fast corner. A delay cell on the branch to the pin alone
 # delays no other load, and it goes in only where setup has room for it.
 proc eco_delay_hold_pins {margin setup_room} {
-  set paths [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
-               -endpoint_path_count 1 -unique_paths_to_endpoint]
-
-  # Endpoints first: the paths go stale once a cell is inserted
+  # Endpoints first, by their pins' slack: the inserted cells change the graph
   set endpoints {}
-  foreach path $paths {
-    set pin [get_property $path endpoint]
-    if {![get_property $pin is_port]} {
-      lappend endpoints [list [get_full_name $pin] [get_property $path slack] [get_property $pin slack_max]]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] && [$master getName] ne "track"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      if {$hold ne "INF" && $hold < $margin} {
+        lappend endpoints [list $name $hold [get_property $pin slack_max]]
+      }
     }
   }
 
@@ -173,7 +184,7 @@ proc eco_delay_hold_pins {margin setup_room} {
       -buffer_name eco_hold_delay_$delayed -net_name eco_hold_net_$delayed
     puts [format "eco: %s hold %.3f ns, setup %s ns, delay cell eco_hold_delay_%d" $name $hold $setup $delayed]
   }
-  puts "eco: [llength $endpoints] endpoints within $margin ns of hold, $delayed delayed"
+  puts "eco: [llength $endpoints] register and track inputs within $margin ns of hold, $delayed delayed"
 }
 
 # Instances by the names that reports print, with or without escapes
