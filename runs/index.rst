@@ -387,6 +387,43 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 0
      - 286,880
 
+   * - R37
+     - both
+     - probes: rtl on floorplan databases, chip mutants again, three tree-stage rules, track sign-off at b27c470 (OPEN, mutants)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R38
+     - both
+     - clean clone at 0f4273b: track to GDS, chip to global route, stopped (utilization 53.99%)
+     - -0.791
+     - -1.688
+     - +0.033
+     - 0
+     - -
+     - 301,034
+   * - R39
+     - track
+     - clean clone at 0df393b, 8 threads: sign-off SIGNOFF PASS (28 passed)
+     - +0.081
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 133,797
+   * - R39
+     - chip
+     - final database after the ECO at 48e6369 (flow figures; sign-off not finished)
+     - +0.162
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 291,340
+
 Release 1.0 is commit ea4a7ee, with the layout of R18 and the bench of
 R19. Release 1.1 has the layout of R21 and the sign-off of R22 and R23.
 Release 1.2 has the layout and sign-off of R28 (which equal R25's) and
@@ -403,7 +440,8 @@ r15_chip_outline.rst (R15 to R19), r20_mutant_answers.rst (R20 to
 R23), r24_shift_window.rst (R24 to R29), with the hand-off manifest
 of R28 in r28_manifest.txt, r30_track_views.rst (R30 to R33) and
 r33_power.rst (R33), with the hand-off manifest of R33 in
-r33_manifest.txt, and r34_clock_gating.rst (R34 to R36), with the
-hand-off manifest of R36 in r36_manifest.txt. The file
+r33_manifest.txt, r34_clock_gating.rst (R34 to R36), with the
+hand-off manifest of R36 in r36_manifest.txt, and r37_release.rst (R37 to
+R39). The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.

@@ -14,21 +14,17 @@ partition placed five times.
 
 **Release 1.4 is not signed off.** It gates the clock of every unit
 and takes the chip's workload power from 75.1 to 31.5 mW (sign-off,
-run R36), against the target of 50 mW. The track passes every check of
-sign-off but its mutant score: the gated RTL moved the draw, and the
-track now catches 25 of its 30 mutants where 26 are needed (26 in
-release 1.3), as the chip does. The chip also fails sign-off's `rtl` check on 595 registers. Its
-synthesis had re-encoded the state register of `mbist_ctrl`
-and merged equal BIST registers, and the
-differing registers read those (a reading of the reports, not a proof),
-while the equivalence check and the gate-level simulations of the same
-netlists pass. These items stand open in signoff/pending. The bench is locked in
-this release, so the project's own miters (`make miter`, tests/miter)
-answer the mutant survivors (design review, section 4). Of the 23 gated
-units, 20 are proved equal to their release 1.3 RTL
-(`make gating-proofs`); `chan_filter`, `timing_rec` and the track as a
-whole are undecided within the proof's limits. The read slack at the
-chip's three SRAMs fell by 0.22 to 0.33 ns against release 1.3.
+run R36), against the target of 50 mW. In run R39 the track passes
+sign-off (SIGNOFF PASS, 28 passed), now that the track reset testbench
+(tests/track_resets), an extra bench of its sign-off, catches the two
+mutants that the gated RTL added; at a release only the chip testbench
+counts and the track stays at 25 of 30. The chip's synthesis keeps every
+register apart, which the `rtl` check needs, the levels check reads the
+track's own run, and each chip SRAM is clocked 0.7 to 0.9 ns ahead of
+its read capture registers. The chip of R39 was built to its final
+database, but its sign-off had not finished when this release was
+written, so the chip's verdict, power and own checks of R39 are not
+measured (runs/r37_release.rst).
 
 ## Targets and results
 
@@ -62,6 +58,18 @@ frozen at 718ebe1.
 | Cell count | about 31,000 (estimate) | 43,608 (5 x 6,345 track + 11,883 chip logic cells) at TAPS 12 | R36 sign-off |
 
 ## Release 1.4
+
+Run R39 (runs/r37_release.rst) followed R36 with these changes, none to
+the RTL: chip synthesis without the `fsm` pass and with equal registers
+kept apart (on floorplan databases the `rtl` check then passed in 21 s,
+where merged `bist_din` registers had left 595 registers unproved); the
+levels check reading build/signoff/track; SRAM clock branches chosen for
+a lead of 0.8 ns over the read capture registers (the cause of R36's
+lower read slack, now shown by `make memory-paths`); reset ties shared
+by register bank, which holds utilization near 53.7%; hold delay cells
+at the chip's ECO; and the track reset testbench. The track's sign-off
+of R39 is SIGNOFF PASS; the chip's flow reports setup +0.162 ns and
+hold +0.034 ns on its final database, not yet confirmed by sign-off.
 
 Release 1.4 is commit 73f9c05. It gates the clock of each unit's
 registers. Its layout and
@@ -296,14 +304,17 @@ committed.
 
 Open in release 1.4, each in signoff/pending or listed above:
 
-* Mutants: the track 25 of 30 and the chip 25 of 30, 26 needed at each
-  level (signoff/pending; the chip's row under `tool:`, since sign-off's
-  proofs run under a fixed CPU limit of 20 s).
-* The chip's `rtl` check, after synthesis re-encoded `mbist_ctrl`'s
-  state register (signoff/pending).
+* The chip's sign-off of R39, its own checks, the record and release
+  runs and the hand-off of R39 (not finished or not run).
+* Mutants: the chip 25 of 30, 26 needed (signoff/pending, under `tool:`,
+  since sign-off's proofs run under a fixed CPU limit of 20 s; run
+  again with signoff 1.6d in R37 with the same result). The track
+  reaches 27 of 30 with its extra bench, which a release run leaves out
+  (25 of 30 there).
 * Gated units undecided by `make gating-proofs`: `chan_filter`,
   `timing_rec` and the track as a whole.
-* The chip's SRAM read slack below release 1.3's (section Release 1.4).
+* The chip's SRAM read slack on R39, measured only on estimates after the tree
+  (+3.175, +2.198 and +1.954 ns against R33's +3.280, +1.820 and +2.024).
 * No ATPG pattern set is generated; the scan chains are checked by a
   flush test.
 * The cell count is about 44,000 against the planned 31,000, with TAPS
