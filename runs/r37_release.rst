@@ -201,10 +201,15 @@ Chip flip-flops        2,403        2,522        synthesis
 10 What went unchecked
 ======================
 
-* The chip's sign-off of R39 was started in the clone after the ECO but
-  had not finished when this record was written, so the chip's rtl and
-  levels checks, power, IR drop, DRC, LVS and every sign-off figure of
-  the chip above are not measured on R39. The chip figures in the table
+* The chip's sign-off of R39 (``signoff run signoff/moorhen_bb.toml
+  -j 12`` in the clone after the ECO) had not finished when this record
+  was written. By then its log showed PASS for size, design, placement,
+  antenna, structure, parasitics, grid, electrical, crossings,
+  exceptions, clocks, constrained, corners, slack, sdc, equiv, bench,
+  macros, coverage, rtl (6 of 6, 369 s), routing, power, gatesim, ir and
+  lvs, and OPEN for mutants (the listed ``tool:`` row); drc, levels and
+  the record check had not reported, and no verdict or report.json
+  figure (power, slack, IR drop) was read. The chip figures in the table
   are the flow's own.
 * ``make own-checks``, ``make memory-paths``, ``make signoff-record``,
   ``make signoff-release`` and ``make handoff`` were not run on R39, so

@@ -22,9 +22,10 @@ counts and the track stays at 25 of 30. The chip's synthesis keeps every
 register apart, which the `rtl` check needs, the levels check reads the
 track's own run, and each chip SRAM is clocked 0.7 to 0.9 ns ahead of
 its read capture registers. The chip of R39 was built to its final
-database, but its sign-off had not finished when this release was
-written, so the chip's verdict, power and own checks of R39 are not
-measured (runs/r37_release.rst).
+database. Its sign-off had passed 25 checks, `rtl` and `lvs` among them,
+with mutants open on their listed row, when this release was written.
+DRC, levels, the record check, the verdict, the power figure and the own
+checks of R39 are not measured (runs/r37_release.rst).
 
 ## Targets and results
 
