@@ -95,7 +95,7 @@ proc eco_upsize_drivers {} {
     incr buffered
     insert_buffer -buffer_cell sg13g2_buf_4 -net [[$output getNet] getName] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name eco_load_buffer_$buffered -net_name eco_load_net_$buffered
+      -buffer_name ${::eco_out}_load_buffer_$buffered -net_name ${::eco_out}_load_net_$buffered
   }
   puts "eco: [dict size $drivers] drivers over a limit, $resized resized, $buffered buffered"
 }
@@ -130,7 +130,7 @@ proc eco_buffer_antenna_pins {report} {
     incr buffered
     insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $load \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name eco_antenna_buffer_$buffered -net_name eco_antenna_net_$buffered
+      -buffer_name ${::eco_out}_antenna_buffer_$buffered -net_name ${::eco_out}_antenna_net_$buffered
   }
   puts "eco: [dict size $pins] antenna pins, $buffered buffered"
   return $buffered
@@ -181,8 +181,8 @@ proc eco_delay_hold_pins {margin setup_room} {
     incr delayed
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [[$iterm getNet] getName] -load_pins [get_pins $name] \
       -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-      -buffer_name eco_hold_delay_$delayed -net_name eco_hold_net_$delayed
-    puts [format "eco: %s hold %.3f ns, setup %s ns, delay cell eco_hold_delay_%d" $name $hold $setup $delayed]
+      -buffer_name ${::eco_out}_hold_delay_$delayed -net_name ${::eco_out}_hold_net_$delayed
+    puts [format "eco: %s hold %.3f ns, setup %s ns, delay cell %s_hold_delay_%d" $name $hold $setup $::eco_out $delayed]
   }
   puts "eco: [llength $endpoints] register and track inputs within $margin ns of hold, $delayed delayed"
 }
