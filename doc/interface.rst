@@ -138,7 +138,8 @@ Bit    Meaning
 The track sends two kinds of control word:
 
 * a hop word at the sub-cycle end strobe (``SUB_END``), with
-  tx_en = 1 and rx_en = 0, holding the word last loaded by the hop loop;
+  tx_en = 1 and rx_en = 0, holding the word in the holding register at
+  the launch strobe of its start bit;
 * a receive word right after the last bit of every downlink frame, with
   the same hop word, tx_en = 0 and rx_en = 1. Its start bit is loaded at
   the launch strobe at which TXD returns low.
@@ -176,10 +177,11 @@ at a launch strobe within 64 cycles after ``DL_START``.
 The receive path is fixed by the following rules, and ``model/demod.py``
 is its bit-exact model.
 
-* The channel filter has ``TAPS`` complex taps (12 to 24, 16 by default)
-  with 6-bit coefficients c[k] = round(112 h[k] exp(j 2 pi (1.0 / 7.8333)
-  (k - (TAPS - 1) / 2))), where h is a Hamming-windowed sinc with a
-  1.0 MHz cutoff scaled to unit sum, so c[TAPS - 1 - k] = conj(c[k]).
+* The channel filter has ``TAPS`` complex taps (12 to 24, and the chip
+  uses 12) with 6-bit coefficients c[k] = round(112 h[k] exp(j 2 pi
+  (1.0 / 7.8333) (k - (TAPS - 1) / 2))), where h is a Hamming-windowed
+  sinc with a 1.0 MHz cutoff scaled to unit sum, so c[TAPS - 1 - k] =
+  conj(c[k]).
 * Each 6 x 6 product drops its two least significant bits. The I and Q
   sums are shifted right by 4 and saturated to 7 bits. The products run
   on ceil(4 x TAPS / 15) multipliers, so the filter gives one output per
@@ -203,9 +205,21 @@ is its bit-exact model.
 * The receive control word restarts every unit, and filter taps older
   than the burst read as zero.
 
-The receive path latency, from the capture of the last nibble of a frame
-to its last bit at ``frame_rx``, is 169 cycles at ``TAPS`` = 16, 139 at
-12 and 229 at 24.
+The receive path latency runs from the capture of nibble 2 of a frame's
+reference sample to the edge at which ``frame_rx`` takes the frame's last
+bit. The reference sample is the last sample taken before the end of
+that bit at the radio. A ``UL_CLOSE`` that the track registers at that
+edge or later sees the whole frame. The latency moves in steps of one
+sample period with the bit timing and the carrier offset of the frame,
+over the ranges in the following table.
+
+======  ==============================  ==============================
+TAPS    Offset up to 50 kHz (cycles)    Offset up to 250 kHz (cycles)
+======  ==============================  ==============================
+12      109 to 139                      109 to 154
+16      139 to 169                      124 to 184
+24      199 to 229                      184 to 244
+======  ==============================  ==============================
 
 4.6 Overload
 ------------
@@ -307,10 +321,12 @@ sub-cycle k - 1. A closed slot gets no UL_OPEN, UL_CLOSE or verdict.
 When ``run`` is set with the tables valid, ``slot_sched`` loads each
 track's hop word for sub-cycle 0, issues ``SUB_END``, and starts the
 first cycle 128 cycles later. When ``run`` is cleared, or
-``TABLES_VALID`` is cleared, the current cycle ends and no further cycle
-starts. The timing registers and ``RETRY_LIMIT`` are taken at the run
-start and at every cycle start. ``CYCLE_COUNT`` is cleared at the run
-start and reads 1 during the first cycle.
+``TABLES_VALID`` is cleared, the current cycle runs to its end, its last
+``SUB_END`` included, and no further cycle starts. Clearing ``run`` and
+setting it again before the current cycle ends continues the schedule
+without a run start. The timing registers and ``RETRY_LIMIT`` are taken
+at the run start and at every cycle start. ``CYCLE_COUNT`` is cleared at
+the run start and reads 1 during the first cycle.
 
 When ``DL_LEN + 8 x SLOT_LEN + 256`` exceeds ``SUB_LEN`` the events come
 late but in order, and when ``SUB_COUNT x SUB_LEN`` exceeds ``CYCLE_LEN``
@@ -489,10 +505,10 @@ Code   Name        Meaning
 =====  ==========  =========================================================
 
 The checks are made in the order of the table. An address is out of
-range when the address, or the address plus N, is beyond the memory: 0x14
-words of registers, 0x100 of table and 0x200 of each image. A WRITE_REG
-whose ``mbist_start`` is refused is answered REFUSED, and its other words
-are still written. ``IRQ_STATUS.packet_error`` is set by BAD_CRC,
+range when it is not below the memory's size, or when the address plus N
+is above it. The sizes are 0x14 words of registers, 0x100 of table and
+0x200 of each image. A WRITE_REG whose ``mbist_start`` is refused is
+answered REFUSED, and its other words are still written. ``IRQ_STATUS.packet_error`` is set by BAD_CRC,
 BAD_CMD and TIMEOUT.
 
 7.5 Ready report and link reset
@@ -529,7 +545,8 @@ Address  Name            Type  Fields
 0x01     CONTROL         RW    [0] run, [1] link_reset (self-clearing),
                                [2] mbist_start (self-clearing)
 0x02     STATUS          RO    [0] running, [1] tables_valid, [2] mbist_busy,
-                               [3] rx_ready
+                               [3] rx_ready (1 while the hclk_rx domain is
+                               out of reset)
 0x03     IRQ_STATUS      W1C   [0] mbist_done, [1] mbist_refused,
                                [2] packet_error, [3] cycle_overrun
 0x04     IRQ_ENABLE      RW    [3:0] as IRQ_STATUS
@@ -546,7 +563,8 @@ Address  Name            Type  Fields
 0x0E     PD_WORDS        RW    [3:0], 1 to 8, default 1
 0x0F     SYNC_THRESHOLD  RW    [2:0], default 2
 0x10     MBIST_RESULT    RO    [7:0] fail per macro, [8] done, [9] busy
-0x11     MBIST_CYCLES    RO    [15:0] cycles of the last run
+0x11     MBIST_CYCLES    RO    [15:0] cycles of the last run, and during a
+                               run the cycles so far
 0x12     MBIST_INJECT    RW    [7:0] plant a fault in the next run per macro
 0x13     CYCLE_COUNT     RO    [15:0] cycles started since run was set
 =======  ==============  ====  ============================================
@@ -555,7 +573,8 @@ MBIST macro numbers: 0 to 4 are the slot buffers of tracks 1 to 5, 5 the
 hop and device table, 6 the input image and 7 the output image.
 
 Writes to the timing registers take effect at the next cycle start.
-Register 0x07 reads 0 and ignores writes. An interrupt event in the same
+The host writes ``PD_WORDS`` and ``SYNC_THRESHOLD`` only while
+``STATUS.running`` is 0. Register 0x07 reads 0 and ignores writes. An interrupt event in the same
 cycle as its W1C write stays set.
 
 9 Memories and access order
@@ -617,7 +636,7 @@ Words           Content
 d x 8 + w       record of device d (0-39), word w (0-7)
 0x140 + d       input image only: status of device d,
                 [15:0] CYCLE_COUNT at the copy, [18:16] retries,
-                [31] valid
+                [30:19] 0, [31] valid
 ==============  ================================================
 
 ``pd_mover`` and ``host_link`` each take an image for a whole transfer
@@ -652,7 +671,9 @@ status word is written.
 MBIST is started by writing ``CONTROL.mbist_start``. It is refused
 (status REFUSED, ``IRQ_STATUS.mbist_refused``) unless ``running`` is 0,
 ``run`` is 0 or the tables are invalid, MBIST is not already running,
-and ``TRACK_RESET`` is 0x1F. Once accepted, ``mbist_ctrl``:
+and ``TRACK_RESET`` is 0x1F. When one WRITE_REG writes both CONTROL
+and ``TRACK_RESET``, the start is judged against ``TRACK_RESET`` as it
+was before the packet. Once accepted, ``mbist_ctrl``:
 
 1. raises ``bist_quiesce``, which holds every functional A_MEN register
    at 0 from the next cycle;
@@ -699,8 +720,9 @@ resets the chip as fully as a long one, MBIST included, and READY
 follows as after any chip reset.
 
 A track's reset ends three cycles after ``cfg_reset`` falls at its
-port. A ``buf_req`` in the first two of those cycles gets no
-``buf_ack``, and one from the third cycle on is served. In test mode
+port. A ``buf_req`` registered at the edge that first registers
+``cfg_reset`` low, or at the next edge, gets no ``buf_ack``, and one
+registered from the second edge after it on is served. In test mode
 the track reset follows ``rst_n`` alone and ignores ``cfg_reset``. The
 track's retry state is cleared while it is in reset.
 
@@ -717,7 +739,11 @@ later. No event or hop load reaches a track still in reset.
 12 Track partition ports
 ========================
 
-Every port of the track is registered inside the track.
+Every port of the track is registered inside the track. A delay at a
+track port is counted from the ``clk`` edge at which the driving register
+changes the input to the edge at which the track's output register
+changes the output. A verdict therefore follows ``UL_CLOSE`` by 2 cycles
+and ``buf_ack`` follows ``buf_req`` by 4.
 
 ==================  ====  =====  ==========================================
 Port                Dir   Width  Function
