@@ -177,7 +177,7 @@ at a launch strobe within 64 cycles after ``DL_START``.
 The receive path is fixed by the following rules, and ``model/demod.py``
 is its bit-exact model.
 
-* The channel filter has ``TAPS`` complex taps (12 to 24, and the chip
+* The channel filter has ``TAPS`` complex taps (12 to 24; the chip
   uses 12) with 6-bit coefficients c[k] = round(112 h[k] exp(j 2 pi
   (1.0 / 7.8333) (k - (TAPS - 1) / 2))), where h is a Hamming-windowed
   sinc with a 1.0 MHz cutoff scaled to unit sum, so c[TAPS - 1 - k] =
