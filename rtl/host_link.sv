@@ -77,7 +77,6 @@ module host_link (
   logic       fifo_empty;
 
   host_rx u_host_rx (
-    .hrx_clk    (hrx_clk),
     .hrx_rst_n  (hrx_rst_n),
     .host_rxd   (host_rxd),
     .fifo_full  (fifo_full),

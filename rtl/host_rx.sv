@@ -1,9 +1,8 @@
 // ==========================================================================
-// host_rx.sv: host receive nibble capture on hclk_rx
+// host_rx.sv: host receive nibble write into the FIFO
 // ==========================================================================
 
 module host_rx (
-  input  logic       hrx_clk,
   input  logic       hrx_rst_n,
   input  logic [3:0] host_rxd,
   input  logic       fifo_full,
@@ -11,22 +10,10 @@ module host_rx (
   output logic [3:0] fifo_data
 );
 
-  logic [3:0] capture_q;
-  logic       capture_valid_q;
-
-  // Input capture, one nibble per hclk_rx edge
-  always_ff @(posedge hrx_clk or negedge hrx_rst_n) begin
-    if (!hrx_rst_n) begin
-      capture_q       <= 4'h0;
-      capture_valid_q <= 1'b0;
-    end else begin
-      capture_q       <= host_rxd;
-      capture_valid_q <= 1'b1;
-    end
-  end
-
-  // Idle nibbles are written too; the decoder hunts for the start code
-  assign fifo_write = capture_valid_q && !fifo_full;
-  assign fifo_data  = capture_q;
+  // The FIFO entry is the capture register, so each nibble is written at the
+  // hclk_rx edge that samples it and no later edge is needed to pass it on.
+  // Idle nibbles are written too, since the decoder hunts for the start code.
+  assign fifo_write = hrx_rst_n && !fifo_full;
+  assign fifo_data  = host_rxd;
 
 endmodule

@@ -57,7 +57,8 @@ set_multicycle_path -hold  4 -start -to [get_ports {rf*_txd rf*_ctl}]
 # Host link
 # ==========================================================================
 
-# host_rxd is sampled by hclk_rx registers, at the pin against hclk_rx
+# host_rxd is sampled by the receive FIFO entries on hclk_rx, at the pin
+# against hclk_rx
 set_input_delay  -clock hclk_rx -max 16.0 [get_ports {host_rxd[*]}]
 set_input_delay  -clock hclk_rx -min 0.0  [get_ports {host_rxd[*]}]
 

@@ -76,7 +76,7 @@ def parameter_bits(value, width=32):
 # Old and new copies
 # ==========================================================================
 
-def old_tree(release, work):
+def old_tree(release, repairs, work):
     tree = work / "old"
     if tree.exists():
         shutil.rmtree(tree)
@@ -88,6 +88,13 @@ def old_tree(release, work):
             text = subprocess.run(["git", "show", "%s:%s" % (release, name)], cwd=ROOT, check=True,
                                   capture_output=True, text=True).stdout
             (tree / name).write_text(text)
+
+    # Functional repairs made after the release, applied to its ungated RTL
+    for repair in repairs:
+        code = run(["patch", "-p1", "--batch", "--forward", "-d", str(tree), "-i", str(HERE / "repairs" / repair)],
+                   work / "repairs.log")
+        if code != 0:
+            raise RuntimeError("repair %s does not apply to release 1.3, see %s" % (repair, work / "repairs.log"))
     return tree
 
 
@@ -716,7 +723,7 @@ def prove_unit(unit, rtl, build):
     started = time.time()
     result = {"unit": unit["name"], "level": unit["level"], "verdict": "ERROR", "problems": []}
 
-    old_source = old_tree(unit["release"], work)
+    old_source = old_tree(unit["release"], unit.get("repairs", []), work)
     new_source = new_tree(rtl, work, unit)
     stats = {}
     for copy_name, tree in (("old", old_source), ("new", new_source)):
