@@ -4,6 +4,7 @@
 
 module frame_tx (
   input  logic        clk,
+  input  logic        chip_rst_n,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        launch_strobe,
@@ -73,8 +74,9 @@ module frame_tx (
 
   // Unit clock gate. A busy frame moves only on launch strobes, refills and
   // its payload read handshake, and the bit countdown only on launch strobes.
+  // A high txd after a track reset needs the launch edge that clears it.
   assign clock_enable = dl_start | ack_load | refill | read_req | read_wait
-                      | (launch_strobe & (busy | (periods_left != 5'd0)));
+                      | (launch_strobe & (busy | (periods_left != 5'd0) | txd));
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -195,18 +197,26 @@ module frame_tx (
     if (!rst_n) begin
       periods_left <= 5'd0;
       odd_bit      <= 1'b0;
-      txd          <= 1'b0;
     end else if (dl_start) begin
       periods_left <= 5'd0;
       odd_bit      <= 1'b0;
     end else if (send) begin
       periods_left <= odd_bit ? ODD_PERIODS : EVEN_PERIODS;
       odd_bit      <= ~odd_bit;
-      txd          <= shift[31] ^ (whiten_on & mask);
-    end else if (frame_end) begin
-      txd <= 1'b0;
     end else if (launch_strobe && periods_left != 5'd0) begin
       periods_left <= periods_left - 5'd1;
+    end
+  end
+
+  // Output register on the chip reset alone. A track reset clears busy, so
+  // txd falls at the next launch strobe and the pin keeps its launch phase.
+  always_ff @(posedge gated_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      txd <= 1'b0;
+    end else if (send) begin
+      txd <= shift[31] ^ (whiten_on & mask);
+    end else if (frame_end || (launch_strobe && !busy)) begin
+      txd <= 1'b0;
     end
   end
 
@@ -229,7 +239,7 @@ module frame_tx (
     .mask  (mask)
   );
 
-  // Output register moves only on the launch strobe
-  assert property (@(posedge clk) disable iff (!rst_n) (txd == $past(txd)) || $past(launch_strobe));
+  // Output register moves only on the launch strobe, track resets included
+  assert property (@(posedge clk) disable iff (!chip_rst_n) (txd == $past(txd)) || $past(launch_strobe));
 
 endmodule

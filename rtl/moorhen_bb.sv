@@ -831,12 +831,12 @@ module moorhen_bb (
   // Launch phase checks
   // ------------------------------------------------------------------------
 
-  // A track reset drops rf_txd and rf_ctl at once, so its cycles are excluded
+  // Track resets included, since the tracks take both outputs low at a launch strobe
   for (genvar index = 0; index < 5; index++) begin : g_radio_launch_check
     assert property (@(posedge clk_core) disable iff (!clk_rst_n || test_mode_core)
-                     $stable(track_rf_txd[index]) || $past(launch_strobe) || cfg_track_reset[index]);
+                     $stable(track_rf_txd[index]) || $past(launch_strobe));
     assert property (@(posedge clk_core) disable iff (!clk_rst_n || test_mode_core)
-                     $stable(track_rf_ctl[index]) || $past(launch_strobe) || cfg_track_reset[index]);
+                     $stable(track_rf_ctl[index]) || $past(launch_strobe));
   end
 
   assert property (@(posedge clk_core) disable iff (!clk_rst_n) $stable(host_txd_core) || $past(launch_strobe));

@@ -4,6 +4,7 @@
 
 module rf_ctl (
   input  logic       clk,
+  input  logic       chip_rst_n,
   input  logic       rst_n,
   input  logic       scan_en,
   input  logic       launch_strobe,
@@ -82,27 +83,38 @@ module rf_ctl (
   // Control word shifter
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctl          <= 1'b0;
       shift        <= 10'd0;
       remaining    <= 4'd0;
       receive_word <= 1'b0;
       current_hop  <= 8'd0;
     end else if (launch_strobe) begin
       if (start_hop) begin
-        ctl          <= 1'b1;
         shift        <= {hold_word, 2'b10};
         remaining    <= 4'd10;
         receive_word <= 1'b0;
         current_hop  <= hold_word;
       end else if (start_receive) begin
-        ctl          <= 1'b1;
         shift        <= {current_hop, 2'b01};
         remaining    <= 4'd10;
         receive_word <= 1'b1;
       end else if (!idle) begin
-        ctl       <= shift[9];
         shift     <= {shift[8:0], 1'b0};
         remaining <= remaining - 4'd1;
+      end
+    end
+  end
+
+  // Output register on the chip reset alone. A track reset leaves the
+  // shifter idle, so ctl falls at the next launch strobe and the pin keeps
+  // its launch phase.
+  always_ff @(posedge gated_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      ctl <= 1'b0;
+    end else if (launch_strobe) begin
+      if (start_hop || start_receive) begin
+        ctl <= 1'b1;
+      end else if (!idle) begin
+        ctl <= shift[9];
       end else begin
         ctl <= 1'b0;
       end
@@ -120,7 +132,7 @@ module rf_ctl (
     end
   end
 
-  // Output register moves only on the launch strobe
-  assert property (@(posedge clk) disable iff (!rst_n) (ctl == $past(ctl)) || $past(launch_strobe));
+  // Output register moves only on the launch strobe, track resets included
+  assert property (@(posedge clk) disable iff (!chip_rst_n) (ctl == $past(ctl)) || $past(launch_strobe));
 
 endmodule

@@ -305,6 +305,7 @@ module track #(
 
   rf_ctl u_rf_ctl (
     .clk           (clk),
+    .chip_rst_n    (rst_n),
     .rst_n         (func_rst_n),
     .scan_en       (scan_en),
     .launch_strobe (launch_strobe),
@@ -320,6 +321,7 @@ module track #(
 
   frame_tx u_frame_tx (
     .clk           (clk),
+    .chip_rst_n    (rst_n),
     .rst_n         (func_rst_n),
     .scan_en       (scan_en),
     .launch_strobe (launch_strobe),

@@ -47,9 +47,9 @@ set_multicycle_path -hold  4 -end -from [get_ports {rf*_rxd[*]}]
 # The registers that drive rf*_txd and rf*_ctl are enabled on one phase only,
 # so they launch one clk cycle after an sclk rising edge, and the radio
 # samples at the next sclk rising edge, four clk cycles later. Hold is checked
-# against the sclk edge before the launch. A testbench assertion in every
-# track and at the chip level checks that these outputs change only on their
-# phase.
+# against the sclk edge before the launch. The launch checks in frame_tx,
+# rf_ctl and the chip top assert that these outputs change only on their
+# phase, track resets included. Only the chip reset clears them off phase.
 set_multicycle_path -setup 4 -start -to [get_ports {rf*_txd rf*_ctl}]
 set_multicycle_path -hold  4 -start -to [get_ports {rf*_txd rf*_ctl}]
 

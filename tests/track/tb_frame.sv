@@ -71,6 +71,7 @@ module tb_frame;
 
   rf_ctl u_rf_ctl (
     .clk           (clk),
+    .chip_rst_n    (rst_n),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
     .launch_strobe (launch_strobe),
@@ -86,6 +87,7 @@ module tb_frame;
 
   frame_tx u_frame_tx (
     .clk           (clk),
+    .chip_rst_n    (rst_n),
     .rst_n         (rst_n),
     .scan_en       (1'b0),
     .launch_strobe (launch_strobe),
