@@ -249,6 +249,8 @@ module moorhen_bb (
   logic [4:0][2:0]  copy_retries;
   logic [4:0]       refresh_open;
   logic [4:0]       refresh_close;
+  logic [4:0]       refresh_done;
+  logic             refresh_busy;
 
   // Track ports, index 0 = track 1
   logic [4:0][3:0]  track_rf_rxd;
@@ -437,7 +439,9 @@ module moorhen_bb (
     .copy_device       (copy_device),
     .copy_retries      (copy_retries),
     .refresh_open      (refresh_open),
-    .refresh_close     (refresh_close)
+    .refresh_close     (refresh_close),
+    .refresh_done      (refresh_done),
+    .refresh_busy      (refresh_busy)
   );
 
   pd_mover u_pd_mover (
@@ -453,6 +457,8 @@ module moorhen_bb (
     .copy_retries      (copy_retries),
     .refresh_open      (refresh_open),
     .refresh_close     (refresh_close),
+    .refresh_done      (refresh_done),
+    .refresh_busy      (refresh_busy),
     .buf_req           (buf_req),
     .buf_write         (buf_write),
     .buf_addr          (buf_addr),
@@ -842,5 +848,36 @@ module moorhen_bb (
   assert property (@(posedge clk_core) disable iff (!clk_rst_n) $stable(host_txd_core) || $past(launch_strobe));
   assert property (@(posedge clk_core) disable iff (!clk_rst_n) $stable(host_irq_core) || $past(launch_strobe));
   assert property (@(posedge clk_core) disable iff (!clk_rst_n) $stable(host_sync_core) || $past(launch_strobe));
+
+  // ------------------------------------------------------------------------
+  // Downlink record checks
+  // ------------------------------------------------------------------------
+
+  logic [4:0][7:0] records_written_q;
+  logic            running_q;
+
+  // Reference from the ports: records written since the track's reset or the run start
+  always_ff @(posedge clk_core or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      records_written_q <= '0;
+      running_q         <= 1'b0;
+    end else begin
+      running_q <= sched_running;
+      for (int track = 0; track < 5; track++) begin
+        if (cfg_track_reset[track] || (sched_running && !running_q)) begin
+          records_written_q[track] <= '0;
+        end else if (buf_req[track] && buf_write[track] && buf_addr[track][7:6] == 2'b00
+                     && buf_addr[track][2:0] == 3'd7) begin
+          records_written_q[track][buf_addr[track][5:3]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // No downlink before all eight records of the track were refreshed
+  for (genvar index = 0; index < 5; index++) begin : g_downlink_record_check
+    assert property (@(posedge clk_core) disable iff (!clk_rst_n)
+                     sch_event[index] && sch_code[index] == 2'd0 |-> records_written_q[index] == 8'hFF);
+  end
 
 endmodule

@@ -19,6 +19,8 @@ module pd_mover (
   input  logic [4:0][2:0]     copy_retries,
   input  logic [4:0]          refresh_open,
   input  logic [4:0]          refresh_close,
+  output logic [4:0]          refresh_done,
+  output logic                refresh_busy,
 
   // Slot buffer ports of the tracks
   output logic [4:0]          buf_req,
@@ -389,17 +391,27 @@ module pd_mover (
   assign out_addr = {track_q, slot_q, issue_q[2:0]};
 
   // ------------------------------------------------------------------------
-  // Unit clock gate
+  // Refresh status
   // ------------------------------------------------------------------------
 
   logic [4:0] refresh_left;
-  logic       unit_enable;
 
   always_comb begin
     for (int track = 0; track < 5; track++) begin
       refresh_left[track] = window_q[track] && !refresh_count_q[track][3];
     end
   end
+
+  // A window that reopens still holds the count of its last opening, so the
+  // open strobe masks it
+  assign refresh_done = window_q & ~refresh_left & ~refresh_open;
+  assign refresh_busy = (refresh_left != 5'd0);
+
+  // ------------------------------------------------------------------------
+  // Unit clock gate
+  // ------------------------------------------------------------------------
+
+  logic       unit_enable;
 
   // The first idle cycle clears word_q, which reaches in_addr. A track reset also clears a
   // window whose refreshes are done, which no output shows, but the term keeps window_q exact.

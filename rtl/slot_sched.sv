@@ -53,7 +53,9 @@ module slot_sched (
   output logic [4:0][5:0]     copy_device,
   output logic [4:0][2:0]     copy_retries,
   output logic [4:0]          refresh_open,
-  output logic [4:0]          refresh_close
+  output logic [4:0]          refresh_close,
+  input  logic [4:0]          refresh_done,
+  input  logic                refresh_busy
 );
 
   localparam int DEVICES = 40;
@@ -74,7 +76,9 @@ module slot_sched (
   logic       fire_ul_close;
   logic       fire_join_load;
   logic       fire_sub_end;
+  logic       fire_start_refresh;
   logic       prefetch_busy;
+  logic       refresh_wait;
 
   logic [4:0][1:0][5:0] entry_device;
   logic [4:0][1:0]      entry_enable;
@@ -82,33 +86,35 @@ module slot_sched (
   logic [4:0][1:0][7:0] hop_plain;
 
   slot_timer u_timer (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .cfg_run          (cfg_run),
-    .cfg_tables_valid (cfg_tables_valid),
-    .cfg_cycle_len    (cfg_cycle_len),
-    .cfg_sub_len      (cfg_sub_len),
-    .cfg_sub_count    (cfg_sub_count),
-    .cfg_dl_len       (cfg_dl_len),
-    .cfg_slot_len     (cfg_slot_len),
-    .cfg_retry_limit  (cfg_retry_limit),
-    .running          (sched_running),
-    .cycle_count      (sched_cycle_count),
-    .overrun          (sched_overrun),
-    .subcycle         (subcycle),
-    .last_subcycle    (last_subcycle),
-    .retry_limit      (retry_limit),
-    .slot             (slot),
-    .fire_cycle_start (fire_cycle_start),
-    .fire_dl_start    (fire_dl_start),
-    .fire_prefetch    (fire_prefetch),
-    .prefetch_slot    (prefetch_slot),
-    .fire_ul_open     (fire_ul_open),
-    .fire_ul_close    (fire_ul_close),
-    .fire_join_load   (fire_join_load),
-    .fire_sub_end     (fire_sub_end),
-    .prefetch_busy    (prefetch_busy)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .cfg_run            (cfg_run),
+    .cfg_tables_valid   (cfg_tables_valid),
+    .cfg_cycle_len      (cfg_cycle_len),
+    .cfg_sub_len        (cfg_sub_len),
+    .cfg_sub_count      (cfg_sub_count),
+    .cfg_dl_len         (cfg_dl_len),
+    .cfg_slot_len       (cfg_slot_len),
+    .cfg_retry_limit    (cfg_retry_limit),
+    .running            (sched_running),
+    .cycle_count        (sched_cycle_count),
+    .overrun            (sched_overrun),
+    .subcycle           (subcycle),
+    .last_subcycle      (last_subcycle),
+    .retry_limit        (retry_limit),
+    .slot               (slot),
+    .fire_cycle_start   (fire_cycle_start),
+    .fire_dl_start      (fire_dl_start),
+    .fire_prefetch      (fire_prefetch),
+    .prefetch_slot      (prefetch_slot),
+    .fire_ul_open       (fire_ul_open),
+    .fire_ul_close      (fire_ul_close),
+    .fire_join_load     (fire_join_load),
+    .fire_sub_end       (fire_sub_end),
+    .fire_start_refresh (fire_start_refresh),
+    .prefetch_busy      (prefetch_busy),
+    .refresh_wait       (refresh_wait)
   );
 
   table_prefetch u_prefetch (
@@ -193,7 +199,7 @@ module slot_sched (
       end
 
       if (fire_join_load && last_subcycle) begin
-        join_pending_q <= joining;
+        join_pending_q <= joining & refresh_done;
       end else if (fire_sub_end) begin
         join_pending_q <= '0;
       end else begin
@@ -339,13 +345,22 @@ module slot_sched (
   logic       first_open;
   logic [4:0] default_load;
   logic [4:0] join_load;
+  logic [4:0] window_open;
   logic [4:0] event_now;
   logic [1:0] event_code;
 
   // Every active track gets (t, k + 1, 1) at the first UL_OPEN time, and verdicts override it
   assign first_open   = fire_ul_open && (slot == 3'd0);
   assign default_load = {5{first_open}} & live;
-  assign join_load    = {5{fire_join_load && last_subcycle}} & joining;
+
+  // A settled track that does not take part refreshes its records alongside
+  // the live tracks, and at the run start, so that it joins with the output
+  // image's records. One whose refresh is not done joins a cycle later.
+  assign window_open  = {5{first_open || fire_start_refresh}} & (live | joining);
+  assign join_load    = {5{fire_join_load && last_subcycle}} & joining & refresh_done;
+
+  // The run start waits from the window's open strobe until its last record
+  assign refresh_wait = refresh_busy || (refresh_open != 5'd0);
 
   always_comb begin
     event_now = ({5{fire_dl_start}} & live)
@@ -388,8 +403,8 @@ module slot_sched (
       sch_ack_load      <= take_verdict;
       sch_hop_load      <= take_verdict | default_load | join_load;
       copy_valid        <= take_verdict & copy;
-      refresh_open      <= default_load;
-      refresh_close     <= {5{fire_sub_end}} & live;
+      refresh_open      <= window_open;
+      refresh_close     <= {5{fire_sub_end}};
       for (int track = 0; track < 5; track++) begin
         if (event_now[track]) begin
           sch_code[track]     <= event_code;
@@ -431,6 +446,7 @@ module slot_sched (
                         || fire_ul_close
                         || fire_join_load
                         || fire_sub_end
+                        || fire_start_refresh
                         || (verdict_valid_q != '0)
                         || (settled != '1)
                         || (!sched_running && (active_q != '0))
@@ -452,6 +468,10 @@ module slot_sched (
   for (genvar track = 0; track < 5; track++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
       take_verdict[track] |=> sch_hop_load[track] && sch_ack_load[track]);
+
+    // A track joins only with all eight records of its window refreshed
+    assert property (@(posedge clk) disable iff (!rst_n)
+      join_load[track] || (fire_sub_end && last_subcycle && join_now[track]) |-> refresh_done[track]);
   end
 
 endmodule

@@ -37,9 +37,11 @@ module slot_timer (
   output logic        fire_ul_close,
   output logic        fire_join_load,
   output logic        fire_sub_end,
+  output logic        fire_start_refresh,
 
-  // Prefetch engine
-  input  logic        prefetch_busy
+  // Prefetch engine and record refresh
+  input  logic        prefetch_busy,
+  input  logic        refresh_wait
 );
 
   // ------------------------------------------------------------------------
@@ -158,7 +160,11 @@ module slot_timer (
         fire_ul_close = slot_wait_le_2;
       end
       STEP_JOIN_LOAD: begin
-        fire_join_load = (start_mode_q || sub_wait_le_130) && !prefetch_busy;
+        if (start_mode_q) begin
+          fire_join_load = !refresh_wait && !prefetch_busy;
+        end else begin
+          fire_join_load = sub_wait_le_130 && !prefetch_busy;
+        end
       end
       STEP_SUB_END: begin
         fire_sub_end = start_mode_q || sub_wait_le_129;
@@ -176,7 +182,8 @@ module slot_timer (
     endcase
   end
 
-  assign fire_cycle_start = fire_dl_start && (subcycle_q == 3'd0);
+  assign fire_cycle_start   = fire_dl_start && (subcycle_q == 3'd0);
+  assign fire_start_refresh = (step_q == STEP_START);
 
   // ------------------------------------------------------------------------
   // Sequencer
@@ -209,7 +216,8 @@ module slot_timer (
         cycle_wait_q <= cycle_wait_q - 20'd1;
       end
 
-      // Run start: hop word for sub-cycle 0, SUB_END, first cycle 128 later
+      // Run start: record refresh of the settled tracks, hop word for
+      // sub-cycle 0, SUB_END, first cycle 128 later
       if (step_q == STEP_STOPPED && go) begin
         step_q        <= STEP_START;
         start_mode_q  <= 1'b1;

@@ -72,6 +72,8 @@ module sched_tb;
   logic [4:0][2:0]  copy_retries;
   logic [4:0]       refresh_open;
   logic [4:0]       refresh_close;
+  logic [4:0]       refresh_done;
+  logic             refresh_busy;
 
   logic [4:0]       buf_req;
   logic [4:0]       buf_write;
@@ -154,7 +156,9 @@ module sched_tb;
     .copy_device       (copy_device),
     .copy_retries      (copy_retries),
     .refresh_open      (refresh_open),
-    .refresh_close     (refresh_close)
+    .refresh_close     (refresh_close),
+    .refresh_done      (refresh_done),
+    .refresh_busy      (refresh_busy)
   );
 
   pd_mover u_mover (
@@ -170,6 +174,8 @@ module sched_tb;
     .copy_retries      (copy_retries),
     .refresh_open      (refresh_open),
     .refresh_close     (refresh_close),
+    .refresh_done      (refresh_done),
+    .refresh_busy      (refresh_busy),
     .buf_req           (buf_req),
     .buf_write         (buf_write),
     .buf_addr          (buf_addr),
@@ -446,6 +452,7 @@ module sched_tb;
   int  join_load_time;
   int  reset_seen    [5];
   bit  window_full   [5];
+  bit  window_now    [5];
   logic [31:0] refresh_source [5][64];
 
   // Entries seen by each slot's prefetch
@@ -631,7 +638,6 @@ module sched_tb;
           model_active[track] = model_joined[track] && !reset_before[track];
           model_joined[track] = 1'b0;
           join_loaded[track]  = 1'b0;
-          window_full[track]  = 1'b0;
         end
         join_load_time = -1;
       end else if (in_cycle) begin
@@ -708,6 +714,7 @@ module sched_tb;
         join_loaded[track]  = 1'b0;
         reset_seen[track]   = now;
         window_full[track]  = 1'b0;
+        window_now[track]   = 1'b0;
         model_held[track]   = 8'h00;
         for (int slot = 0; slot < 8; slot++) begin
           model_count[track * 8 + slot]   = 0;
@@ -717,9 +724,30 @@ module sched_tb;
       end
     end
 
-    // Start sequence: one hop load per track out of reset, then SUB_END
+    // Start sequence: a refresh window for every track out of reset, one hop
+    // load per refreshed track, then SUB_END and the close of every window
     if (!in_cycle) begin
+      if (refresh_close != '0 && refresh_close != '1) begin
+        fail($sformatf("refresh close %b at the start SUB_END, expected all five", refresh_close));
+      end
       for (int track = 0; track < 5; track++) begin
+        if (refresh_open[track]) begin
+          if (reset_before[track] || !sched_running) begin
+            fail($sformatf("track %0d start refresh window with its reset bit low for fewer than three cycles",
+                           track));
+          end
+          window_full[track] = 1'b1;
+          window_now[track]  = 1'b1;
+        end
+        if (refresh_close[track]) begin
+          window_now[track] = 1'b0;
+          for (int word = 0; word < 64; word++) begin
+            refresh_source[track][word] = out_shadow[track * 64 + word];
+          end
+        end
+        if (sch_event[track] && !refresh_close[track]) begin
+          fail($sformatf("track %0d start SUB_END without the close of the refresh windows", track));
+        end
         if (sch_event[track]) begin
           if (sch_code[track] != 2'd3 || reset_before[track]) begin
             fail($sformatf("track %0d unexpected event %0d before the first cycle", track, sch_code[track]));
@@ -734,13 +762,15 @@ module sched_tb;
         if (sch_hop_load[track]) begin
           if (reset_before[track]) begin
             fail($sformatf("track %0d start hop load with its reset bit low for fewer than three cycles", track));
+          end else if (!window_now[track] || refresh_busy) begin
+            fail($sformatf("track %0d start hop load before its records were refreshed", track));
           end else if (sch_hop_word[track] != table_shadow[track * 16 + 1][7:0]) begin
             fail($sformatf("track %0d start hop word %h", track, sch_hop_word[track]));
           end
           join_loaded[track] = !reset_before[track];
           model_held[track]  = sch_hop_word[track];
         end
-        if (sch_ack_load[track] || copy_valid[track] || refresh_open[track] || refresh_close[track]) begin
+        if (sch_ack_load[track] || copy_valid[track]) begin
           fail($sformatf("track %0d output outside a cycle", track));
         end
       end
@@ -840,22 +870,29 @@ module sched_tb;
     for (int track = 0; track < 5; track++) begin
       bit want_open;
       bit want_close;
-      want_open  = (subcycle < sub_count) && offset == DL_LEN && model_active[track];
-      want_close = (subcycle < sub_count) && offset == SUB_LEN - 128 && model_active[track];
+      want_open  = (subcycle < sub_count) && offset == DL_LEN && (model_active[track] || !reset_before[track]);
+      want_close = (subcycle < sub_count) && offset == SUB_LEN - 128;
       if (refresh_open[track] != want_open || refresh_close[track] != want_close) begin
         fail($sformatf("track %0d refresh strobes %0b%0b, expected %0b%0b",
                        track, refresh_open[track], refresh_close[track], want_open, want_close));
       end
       if (want_open) begin
         window_full[track] = 1'b1;
+        window_now[track]  = 1'b1;
       end
       if (want_close) begin
+        window_now[track] = 1'b0;
         for (int word = 0; word < 64; word++) begin
           refresh_source[track][word] = out_shadow[track * 64 + word];
         end
       end
-      if (offset == 0 && subcycle < sub_count && model_active[track] && subcycle > 0 && window_full[track]) begin
-        check_downlink(track);
+      if (offset == 0 && subcycle < sub_count && model_active[track]) begin
+        if (!window_full[track]) begin
+          fail($sformatf("track %0d DL_START of sub-cycle %0d without a refresh window since it joined",
+                         track, subcycle));
+        end else begin
+          check_downlink(track);
+        end
       end
     end
 
@@ -919,8 +956,10 @@ module sched_tb;
       if (!model_active[track]) begin
         if (loaded[track] && reset_before[track]) begin
           fail($sformatf("join hop load to track %0d with its reset bit low for fewer than three cycles", track));
-        end else if (!loaded[track] && !reset_before[track]) begin
-          fail($sformatf("track %0d missed the join hop load with its reset bit low for three cycles", track));
+        end else if (loaded[track] && !window_now[track]) begin
+          fail($sformatf("join hop load to track %0d without a refresh window in this sub-cycle", track));
+        end else if (!loaded[track] && !reset_before[track] && window_now[track]) begin
+          fail($sformatf("track %0d missed the join hop load with its records refreshed", track));
         end
         if (loaded[track]) begin
           expect_load(now, track, table_shadow[track * 16 + 1][7:0]);
@@ -975,6 +1014,7 @@ module sched_tb;
   int         join_reference;
   int         join_fall;
   int         join_sub_end;
+  int         join_open;
   int         join_load_edge;
   bit         join_hop_taken;
   int         join_ready_cycle;
@@ -994,6 +1034,11 @@ module sched_tb;
       join_hop_taken   = 1'b0;
       join_ready_cycle = -1;
       join_cycle       = -1;
+    end
+
+    // Refresh window of the last sub-cycle, from a track that runs on
+    if (refresh_open[join_reference] && in_cycle && cycle_time / SUB_LEN == sub_count - 1) begin
+      join_open = now;
     end
 
     // Last SUB_END of the cycle at slot_sched, from a track that runs on
@@ -1344,11 +1389,12 @@ module sched_tb;
       wait_position(round_cycle + 1, 0, DL_LEN / 2);
       cfg_track_reset[companion] = 1'b0;
 
-      // Release near the last SUB_END of the next cycle. Step 1 ns past each
-      // falling edge so that the checker has counted it and now is current.
-      wait_position(round_cycle + 1, sub_count - 1, SUB_LEN - 148);
+      // Release near the refresh window of the next cycle's last sub-cycle,
+      // which decides the join. Step 1 ns past each falling edge so that the
+      // checker has counted it and now is current.
+      wait_position(round_cycle + 1, sub_count - 1, DL_LEN - 20);
       #1;
-      release_edge = now + (sub_count * SUB_LEN - 128 - cycle_time) + step;
+      release_edge = now + ((sub_count - 1) * SUB_LEN + DL_LEN - cycle_time) + step;
       while (now < release_edge - 1) begin
         @(negedge clk);
         #1;
@@ -1356,7 +1402,7 @@ module sched_tb;
       cfg_track_reset[join_track] = 1'b0;
 
       wait_position(round_cycle + 2, 0, 5);
-      offset = join_fall - join_sub_end;
+      offset = join_fall - join_open;
       late   = (join_cycle < 0);
       if (late) begin
         wait_position(round_cycle + 3, 0, 5);
@@ -1366,7 +1412,7 @@ module sched_tb;
       end else begin
         load_offset = join_load_edge - join_sub_end;
       end
-      $display("check: bit low from SUB_END %0d, join hop load at %0d, track %0d took part from cycle %0d %s",
+      $display("check: bit low from the refresh window %0d, join hop load at %0d from SUB_END, track %0d took part from cycle %0d %s",
                offset, load_offset, join_track, late ? 2 : 1, "after the release");
       if (offset != step) begin
         fail($sformatf("release landed at offset %0d, expected %0d", offset, step));
@@ -1380,10 +1426,9 @@ module sched_tb;
         fail($sformatf("offset %0d: track %0d left out of the cycle after next", offset, join_track));
       end
 
-      // Joining needs the bit low at the load edge and the two before it
-      if (join_load_edge >= 0 && late != (offset > load_offset - 2)) begin
-        fail($sformatf("offset %0d: track %0d took part from the wrong cycle, join hop load at %0d", offset,
-                       join_track, load_offset));
+      // Joining needs the bit low at the refresh window's open edge and the two before it
+      if (late != (offset > -2)) begin
+        fail($sformatf("offset %0d: track %0d took part from the wrong cycle", offset, join_track));
       end
       if (late) begin
         joined_later++;
@@ -1394,7 +1439,7 @@ module sched_tb;
     end
 
     if (joined_next == 0 || joined_later == 0) begin
-      fail($sformatf("releases did not straddle the join hop load: %0d joined the next cycle, %0d later",
+      fail($sformatf("releases did not straddle the refresh window: %0d joined the next cycle, %0d later",
                      joined_next, joined_later));
     end
     join_track = -1;
