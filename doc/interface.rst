@@ -318,9 +318,13 @@ An uplink slot s is open in sub-cycle 0 when its device entry is enabled,
 and in a later sub-cycle k when its device needs a retry from
 sub-cycle k - 1. A closed slot gets no UL_OPEN, UL_CLOSE or verdict.
 
-When ``run`` is set with the tables valid, ``slot_sched`` loads each
-track's hop word for sub-cycle 0, issues ``SUB_END``, and starts the
-first cycle 128 cycles later. When ``run`` is cleared, or
+When ``run`` is set with the tables valid, ``slot_sched`` first has the
+downlink records of every track out of reset refreshed from the output
+image (9.3). The run start waits for these refreshes, which take a few
+hundred cycles per track. It then loads each track's hop word for
+sub-cycle 0, issues ``SUB_END``, and starts the first cycle 128 cycles
+later, so the first downlink carries the records written before ``run``
+was set. When ``run`` is cleared, or
 ``TABLES_VALID`` is cleared, the current cycle runs to its end, its last
 ``SUB_END`` included, and no further cycle starts. Clearing ``run`` and
 setting it again before the current cycle ends continues the schedule
@@ -468,11 +472,13 @@ every other command the CRC follows the count byte. A write with N above
 
 ``host_link`` holds a whole packet (up to eight words) before it acts.
 It writes or executes nothing until the CRC has passed, so a rejected
-packet changes nothing. The decoder drops a packet when more than 256
-``clk`` cycles pass between two of its nibbles (a stopped ``hclk_rx``),
-answers it with status TIMEOUT, and hunts for the next start code. The
-answer's type is the command + 0x80 when the command byte had arrived,
-else 0x80.
+packet changes nothing. Every nibble sampled at an ``hclk_rx`` rising
+edge is written into the receive FIFO at that edge, so a stopped
+``hclk_rx`` holds back no nibble. The decoder drops a packet when more
+than 256 ``clk`` cycles pass between two of its nibbles (a stopped
+``hclk_rx``), answers it with status TIMEOUT, and hunts for the next
+start code. The answer's type is the command + 0x80 when the command
+byte had arrived, else 0x80.
 
 7.3 Commands
 ------------
@@ -653,7 +659,11 @@ copies, and the image is released.
 
 ``pd_mover`` refreshes a track's downlink records from the output image
 between time ``DL_LEN`` and ``SUB_END`` of every sub-cycle, one whole
-record at a time. The downlink record of slot s of track t is output
+record at a time, for every track that takes part or has left reset to
+join (11). At a run start the records of every track out of reset are
+refreshed before the first hop load (6.1). A track's records are
+therefore refreshed before its first ``DL_START`` after a run start and
+after it joins. The downlink record of slot s of track t is output
 record t x 8 + s. A record is taken from the image under one lock and
 written whole. No record starts after ``SUB_END``, so ``frame_tx`` never
 reads a record that is being written. Copies are served before
@@ -662,8 +672,8 @@ that track at once, except the nine image writes of a copy, which finish
 so that no record is torn. ``pd_mover`` never holds an image while it
 waits for a track. Each copy is complete within one ``SLOT_LEN`` of its
 request, and a record refresh that starts before ``SUB_END`` is complete
-within 128 cycles, before ``DL_START``. The status word's cycle count is taken when the
-status word is written.
+within 128 cycles, before ``DL_START``. The status word's cycle count
+is taken when the status word is written.
 
 10 MBIST
 ========
@@ -711,8 +721,9 @@ Reset              Effect
                    two-stage synchronizer
 link reset         ``hclk_rx`` domain and FIFO only; READY follows
 track reset        one track's functional logic; ``rf_txd`` and
-                   ``rf_ctl`` low, no verdicts, no buffer access;
-                   ``phase``, collars and other tracks run on
+                   ``rf_ctl`` low from the next launch strobe, no
+                   verdicts, no buffer access; ``phase``, collars and
+                   other tracks run on
 =================  ====================================================
 
 ``rst_n`` is asserted asynchronously. A low pulse of one ``clk`` period
@@ -727,14 +738,17 @@ the track reset follows ``rst_n`` alone and ignores ``cfg_reset``. The
 track's retry state is cleared while it is in reset.
 
 A track leaving reset takes part from the cycle start after the first
-last-sub-cycle ``SUB_END`` that it receives. ``slot_sched`` decides
-which tracks join at the join hop load, at sub-cycle time
-``SUB_LEN - 129`` unless a table prefetch holds it, so one cycle or
-more before the last sub-cycle's ``SUB_END``. A track whose ``TRACK_RESET`` bit has
-been low in that cycle and the two before it gets the join hop load
-and then that ``SUB_END``, and takes part from the next cycle start. A
-track that misses the load gets no ``SUB_END`` and joins one cycle
-later. No event or hop load reaches a track still in reset.
+last-sub-cycle ``SUB_END`` that it receives. Until then it gets record
+refreshes in each sub-cycle's refresh window (``DL_LEN`` to
+``SUB_END``) like a track that takes part. ``slot_sched`` decides which
+tracks join at the join hop load, at sub-cycle time ``SUB_LEN - 129``
+unless a table prefetch holds it, so one cycle or more before the last
+sub-cycle's ``SUB_END``. A track whose ``TRACK_RESET`` bit has been low
+in that cycle and the two before it, and whose eight records were all
+refreshed in that sub-cycle's window, gets the join hop load and then
+that ``SUB_END``, and takes part from the next cycle start. A track that
+misses the load gets no ``SUB_END`` and joins one cycle later. No event
+or hop load reaches a track still in reset.
 
 12 Track partition ports
 ========================
