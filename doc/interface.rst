@@ -738,17 +738,22 @@ the track reset follows ``rst_n`` alone and ignores ``cfg_reset``. The
 track's retry state is cleared while it is in reset.
 
 A track leaving reset takes part from the cycle start after the first
-last-sub-cycle ``SUB_END`` that it receives. Until then it gets record
-refreshes in each sub-cycle's refresh window (``DL_LEN`` to
-``SUB_END``) like a track that takes part. ``slot_sched`` decides which
-tracks join at the join hop load, at sub-cycle time ``SUB_LEN - 129``
-unless a table prefetch holds it, so one cycle or more before the last
-sub-cycle's ``SUB_END``. A track whose ``TRACK_RESET`` bit has been low
-in that cycle and the two before it, and whose eight records were all
-refreshed in that sub-cycle's window, gets the join hop load and then
-that ``SUB_END``, and takes part from the next cycle start. A track that
-misses the load gets no ``SUB_END`` and joins one cycle later. No event
-or hop load reaches a track still in reset.
+last-sub-cycle ``SUB_END`` that it receives. Until then it gets a refresh
+window at time ``DL_LEN`` of every sub-cycle, like a track that takes
+part, once its ``TRACK_RESET`` bit has been low in that cycle and the two
+before it. ``slot_sched`` decides which tracks join at the join hop load,
+at sub-cycle time ``SUB_LEN - 129`` unless a table prefetch holds it, so
+one cycle or more before the last sub-cycle's ``SUB_END``. A track whose
+eight records were all refreshed in the last sub-cycle's window gets the
+join hop load and then that ``SUB_END``, and takes part from the next
+cycle start. A track that was still in reset at that window's opening, or
+whose window a track reset cut, gets no ``SUB_END`` and joins one cycle
+later. No event or hop load reaches a track still in reset.
+
+A track reset takes ``rf_txd`` and ``rf_ctl`` low at the first launch
+strobe (3.1) after the track registers ``cfg_reset``, so both pins change
+only one ``clk`` cycle after an ``sclk`` rising edge. Only ``rst_n``
+clears them at once.
 
 12 Track partition ports
 ========================
