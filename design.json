@@ -80,7 +80,10 @@
       "+test=hostlink",
       "+test=radioerr",
       "+test=overload",
-      "+test=restart"
+      "+test=restart",
+      "+test=records",
+      "+test=clockstop",
+      "+test=launch"
     ]
   },
   "spec": "doc/interface.rst",

@@ -34,7 +34,7 @@ BENCH := tb/air_pkg.sv \
          tb/pin_monitor.sv \
          tb/moorhen_bb_tb.sv
 
-TESTS := workload mbist resets hostlink radioerr overload restart
+TESTS := workload mbist resets hostlink radioerr overload restart records clockstop launch
 
 VERILATOR_FLAGS := --binary --timing -j $(THREADS) --timescale 1ns/1ps \
                    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \

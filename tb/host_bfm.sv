@@ -128,6 +128,7 @@ module host_bfm (
   logic [7:0] send_bytes [0:63];
   int         send_length;
   longint     last_capture;
+  int         capture_phase;
 
   // Builds a host packet; corrupt_crc flips one CRC bit
   function automatic void build_packet(logic [7:0] command, int address, int count,
@@ -162,24 +163,39 @@ module host_bfm (
     send_length += 2;
   endfunction
 
-  // Nibble n is driven just after an hclk_rx edge and captured at the next;
-  // with stop_after >= 0 the clock stops after that many nibbles for
-  // stop_ns and the rest of the packet is dropped
+  // Nibble n is driven after an hclk_rx edge and captured at the next;
+  // with stop_after >= 0 the clock stops low after the edge that captures
+  // that many nibbles, for stop_ns, and the rest of the packet is dropped.
+  // The nibble changes at the input delay limit and not at the edge itself,
+  // because the chip's flip-flops see hclk_rx through the pad and the clock
+  // mux and would take a nibble that changes in the edge's own time step.
+  localparam real DRIVE_NS = 16.0;
+
+  int answers_in_stop;
+
   task automatic send_nibbles(int stop_after, real stop_ns);
-    for (int n = 0; n < 2 * send_length; n++) begin
+    for (int n = 0; n <= 2 * send_length; n++) begin
       @(posedge hclk_rx);
+      if (n == 2 * send_length) begin
+        last_capture = now;
+        capture_phase = phase_after($realtime);
+      end
       if (n == stop_after) begin
-        host_rxd <= 4'h0;
         hclk_rx_hold = 1;
-        #(stop_ns);
+        #(DRIVE_NS);
+        host_rxd <= 4'h0;
+        #(stop_ns - DRIVE_NS);
+        answers_in_stop = answers_seen - consumed;
         hclk_rx_hold = 0;
         return;
       end
-      host_rxd <= (n % 2 == 0) ? send_bytes[n / 2][7:4] : send_bytes[n / 2][3:0];
+      #(DRIVE_NS);
+      if (n < 2 * send_length) begin
+        host_rxd <= (n % 2 == 0) ? send_bytes[n / 2][7:4] : send_bytes[n / 2][3:0];
+      end else begin
+        host_rxd <= 4'h0;
+      end
     end
-    @(posedge hclk_rx);
-    last_capture = now;
-    host_rxd <= 4'h0;
   endtask
 
   // In test mode the receive domain runs on clk, so a nibble is driven at
@@ -267,6 +283,7 @@ module host_bfm (
   localparam int REQUEST_RAW      = 4;
   localparam int REQUEST_ANSWER   = 5;
   localparam int REQUEST_ON_CLK   = 6;
+  localparam int REQUEST_STOP     = 7;
 
   int          request_kind;
   logic [7:0]  request_command;
@@ -288,7 +305,8 @@ module host_bfm (
     bit with_data;
     writes = (request_command == CMD_WRITE_REG || request_command == CMD_WRITE_TABLE ||
               request_command == CMD_WRITE_OUT);
-    with_data = writes || (request_kind != REQUEST_TRANSACT && request_kind != REQUEST_ON_CLK);
+    with_data = writes || (request_kind != REQUEST_TRANSACT && request_kind != REQUEST_ON_CLK &&
+                           request_kind != REQUEST_STOP);
     result_status = STATUS_LOST;
     result_count = 0;
     if (request_kind != REQUEST_ANSWER) begin
@@ -308,14 +326,16 @@ module host_bfm (
       if (request_kind == REQUEST_ON_CLK) begin
         send_nibbles_on_clk();
       end else begin
-        send_nibbles(request_kind == REQUEST_STALL ? request_stop : -1, request_stop_ns);
+        send_nibbles((request_kind == REQUEST_STALL || request_kind == REQUEST_STOP) ? request_stop : -1,
+                     request_stop_ns);
       end
     end
     if (request_kind == REQUEST_RAW) begin
       return;
     end
     wait_answer(request_command, result_status, result_data, result_count);
-    if ((request_kind == REQUEST_TRANSACT || request_kind == REQUEST_ON_CLK) && result_status == STATUS_OK) begin
+    if ((request_kind == REQUEST_TRANSACT || request_kind == REQUEST_ON_CLK || request_kind == REQUEST_STOP) &&
+        result_status == STATUS_OK) begin
       check(result_count == (writes ? 0 : request_count),
             $sformatf("answer to %02h at %0h carries %0d words", request_command, request_address,
                       result_count));
@@ -361,6 +381,7 @@ module host_bfm (
   initial begin
     host_rxd = 4'h0;
     hclk_rx_hold = 0;
+    answers_in_stop = 0;
     answers_seen = 0;
     consumed = 0;
     ready_count = 0;

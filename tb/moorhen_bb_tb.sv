@@ -176,8 +176,8 @@ module moorhen_bb_tb;
   // ========================================================================
 
   function automatic void finish_run();
-    $display("BENCH SUMMARY test %s: %0d checks, %0d downlinks, %0d hop words, %0d records, good frames sent %0d acked %0d, marginal frames %0d good %0d",
-             test_name, checks, downlinks_checked, hop_words_checked, records_checked,
+    $display("BENCH SUMMARY test %s: %0d clk cycles, %0d checks, %0d downlinks, %0d hop words, %0d records, good frames sent %0d acked %0d, marginal frames %0d good %0d",
+             test_name, now, checks, downlinks_checked, hop_words_checked, records_checked,
              frames_good_sent, frames_good_acked, frames_marginal, frames_marginal_good);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1170,7 +1170,6 @@ module moorhen_bb_tb;
     words_t rdata;
     int     status;
     radio_abort[track] = 1;
-    reset_window[track] = 1;
     track_reset_applied(track);
     wdata = no_words();
     wdata[0] = 32'h1 << track;
@@ -1189,7 +1188,6 @@ module moorhen_bb_tb;
     check(status == 0, $sformatf("track release write status %0d", status));
     track_reset_released(track, u_host.answer_time);
     wait_cycles(20);
-    reset_window[track] = 0;
   endtask
 
   task automatic test_resets();
@@ -1499,7 +1497,6 @@ module moorhen_bb_tb;
     wait_until(close_time - 1500);
     pause_traffic();
     radio_abort[3] = 1;
-    reset_window[3] = 1;
     track_reset_applied(3);
     wdata[0] = 32'h08;
     link_acquire();
@@ -1516,7 +1513,6 @@ module moorhen_bb_tb;
     reg_write(REG_TRACK_RESET, 32'h0);
     track_reset_released(3, u_host.answer_time);
     wait_cycles(20);
-    reset_window[3] = 0;
     traffic_enable = 1;
 
     // Sub-cycle 2 opens no slot: its hop word is the plain variant, and
@@ -1712,6 +1708,248 @@ module moorhen_bb_tb;
   endtask
 
   // ========================================================================
+  // Schedule with no devices
+  // ========================================================================
+
+  // Every device entry is disabled, so the slots stay closed and a
+  // sub-cycle needs little more than its downlink
+  localparam int ND_DL_LEN = 39000;
+  localparam int ND_SLOT   = 1000;
+  localparam int ND_SUB    = 48000;
+
+  task automatic no_devices();
+    for (int t = 0; t < TRACKS; t++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        device_present[t][s] = 0;
+      end
+    end
+  endtask
+
+  // ========================================================================
+  // Test: first downlink records
+  // ========================================================================
+
+  // MBIST leaves the checkerboard in every slot buffer. Tracks 1 to 4 start
+  // with the run and track 5 joins it; the first downlink of each must
+  // carry the output image, which the scoreboard compares.
+  task automatic test_records();
+    no_devices();
+    reg_write(REG_IRQ_ENABLE, 32'h3);
+    all_tracks_reset();
+    mbist_run(8'h00, 0);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    checkerboard_image(IMAGE_IN);
+    checkerboard_image(IMAGE_STATUS);
+    forget_image(IMAGE_OUT);
+
+    configure(1, 1, 2, ND_DL_LEN, ND_SLOT, ND_SUB, ND_SUB);
+    load_tables();
+    load_output_image();
+    reg_write(REG_TABLES_VALID, 32'h1);
+    reg_write(REG_TRACK_RESET, 32'h10);
+    for (int t = 0; t < TRACKS - 1; t++) begin
+      track_mode[t] = TRACK_ACTIVE;
+    end
+    start_run();
+    wait_cycle_start(1);
+    wait_until(cycle_start + dl_len + 200);
+    for (int t = 0; t < TRACKS - 1; t++) begin
+      check(first_records[t] == 1, $sformatf("track %0d: %0d first downlinks checked after the run start",
+                                             t + 1, first_records[t]));
+    end
+
+    // Track 5's records are written again before it leaves reset, so
+    // that no earlier contents match them
+    for (int d = 4 * SLOTS; d < DEVICES; d++) begin
+      out_write(d);
+    end
+    reg_write(REG_TRACK_RESET, 32'h0);
+    track_reset_released(4, u_host.answer_time);
+    for (int n = 2; n <= 4 && first_records[4] == 0; n++) begin
+      wait_cycle_start(n);
+      wait_until(cycle_start + dl_len);
+    end
+    check(first_records[4] == 1, $sformatf("track 5: %0d first downlinks checked after it joined",
+                                           first_records[4]));
+    note($sformatf("track 5 released at %0d, took part from cycle %0d", release_time[4], cycle_number));
+    stop_run();
+  endtask
+
+  // ========================================================================
+  // Test: hclk_rx stopped after a nibble
+  // ========================================================================
+
+  function automatic int packet_nibbles(logic [7:0] command, int count);
+    return 2 * (7 + ((command == CMD_WRITE_REG) ? 4 * count : 0));
+  endfunction
+
+  // hclk_rx stops low right after the edge that captures nibble
+  // stop_after - 1; the chip must answer before the clock runs again
+  task automatic stopped_packet(logic [7:0] command, int address, int count, words_t wdata,
+                                int stop_after, int stop_cycles, int expected, output words_t rdata);
+    int status;
+    link_acquire();
+    host_call(7, command, address, count, wdata, 0, 0, stop_after, real'(stop_cycles) * period_ns,
+              status, rdata);
+    link_release();
+    check(status == expected, $sformatf("command %02h stopped after nibble %0d: status %0d, expected %0d",
+                                        command, stop_after, status, expected));
+    check(u_host.answers_in_stop == 1,
+          $sformatf("command %02h stopped after nibble %0d: %0d answers during the %0d-cycle stop",
+                    command, stop_after, u_host.answers_in_stop, stop_cycles));
+  endtask
+
+  task automatic test_clockstop();
+    words_t rdata;
+    words_t wdata;
+
+    // A whole READ_REG packet, then a whole WRITE_REG packet
+    stopped_packet(CMD_READ_REG, REG_CYCLE_LEN, 1, no_words(), packet_nibbles(CMD_READ_REG, 1), 1500,
+                   STATUS_OK, rdata);
+    check(rdata[0] == 587500, $sformatf("CYCLE_LEN read with hclk_rx stopped: %0d", rdata[0]));
+    wdata = one_word(32'd600000);
+    stopped_packet(CMD_WRITE_REG, REG_CYCLE_LEN, 1, wdata, packet_nibbles(CMD_WRITE_REG, 1), 300,
+                   STATUS_OK, rdata);
+    register_written(REG_CYCLE_LEN, 32'd600000);
+    reg_expect(REG_CYCLE_LEN, 32'hFFFFF, 32'd600000, "CYCLE_LEN written with hclk_rx stopped after the CRC");
+
+    // Stops after the command byte and after the start code
+    stopped_packet(CMD_READ_REG, REG_ID, 1, no_words(), 4, 1000, STATUS_TIMEOUT, rdata);
+    stopped_packet(8'h00, 'h00, 0, no_words(), 2, 1000, STATUS_TIMEOUT, rdata);
+    reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4, "packet_error after the time-outs");
+    reg_write(REG_IRQ_STATUS, 32'h4);
+    reg_expect(REG_ID, 32'hFFFFFFFF, CHIP_ID, "access after the stopped packets");
+  endtask
+
+  // ========================================================================
+  // Test: radio outputs at a track reset
+  // ========================================================================
+
+  // Frame bits 20 to 29 of every downlink are ones of the sync word, and a
+  // downlink takes 38,540 cycles from its first bit to the receive word
+  localparam int SYNC_ONES_FIRST = 2350;
+  localparam int DOWNLINK_CYCLES = 38540;
+
+  logic [4:0] reset_mask;
+  longint     reset_latency;
+
+  // Launch of the first TXD bit of a track's downlink in the current
+  // sub-cycle, four cycles before the radio sees it
+  function automatic longint downlink_first(int track);
+    case (track)
+      0:       return u_radio1.downlink_first - 4;
+      1:       return u_radio2.downlink_first - 4;
+      2:       return u_radio3.downlink_first - 4;
+      3:       return u_radio4.downlink_first - 4;
+      default: return u_radio5.downlink_first - 4;
+    endcase
+  endfunction
+
+  task automatic downlink_rise(int track, output longint rise);
+    while (downlink_first(track) < sub_start - 8 && now < sub_start + 200) begin
+      @(posedge clk);
+    end
+    rise = downlink_first(track);
+    check(rise >= sub_start - 8, $sformatf("track %0d sent no downlink in sub-cycle %0d", track + 1, subcycle));
+  endtask
+
+  // TRACK_RESET written from the start time on, with its last nibble
+  // captured at a clk edge of the given sclk phase, or just before
+  // capture_at when that is given
+  task automatic reset_write(int track, int phase, longint start, longint capture_at,
+                             output longint capture);
+    words_t rdata;
+    int     status;
+    track_reset_applied(track);
+    radio_abort[track] = 1;
+    reset_mask[track] = 1'b1;
+    wait_until(start);
+    link_acquire();
+    host_call(capture_at > 0 ? 0 : 2, CMD_WRITE_REG, REG_TRACK_RESET, 1, one_word({27'h0, reset_mask}),
+              phase, capture_at, -1, 0.0, status, rdata);
+    link_release();
+    capture = u_host.last_capture;
+    check(status == STATUS_OK, $sformatf("track %0d reset write status %0d", track + 1, status));
+  endtask
+
+  // The fall must come from the reset, inside the run of ones, and the pin
+  // monitor holds it to the launch strobe
+  task automatic txd_reset(int track, int phase, longint target);
+    longint capture;
+    longint fall;
+    reset_write(track, phase, target - 130, 0, capture);
+    wait_cycles(20);
+    hold_low[track] = 1;
+    fall = u_pins.txd_fall[track];
+    check(fall > capture && fall < capture + 200,
+          $sformatf("rf%0d_txd did not fall after the track reset captured at %0d (last fall %0d)",
+                    track + 1, capture, fall));
+    if (fall > capture && fall - capture < reset_latency) begin
+      reset_latency = fall - capture;
+    end
+    note($sformatf("track %0d reset captured at phase %0d, rf%0d_txd low %0d cycles later",
+                   track + 1, u_host.capture_phase, track + 1, fall - capture));
+  endtask
+
+  task automatic test_launch();
+    longint rise;
+    longint capture;
+    longint fall;
+    longint ones_end;
+    logic [31:0] hop_words [8];
+    no_devices();
+    bring_up(1, 2, 2, ND_DL_LEN, ND_SLOT, ND_SUB, 2 * ND_SUB);
+
+    // Track 4's receive word of sub-cycle 0 carries hop word FF, so rf4_ctl
+    // stays high for nine sclk periods
+    hop_words = no_words();
+    hop_words[0] = 32'hFF;
+    table_write(3 * 16 + 1, hop_words, 1);
+    reset_mask = '0;
+    reset_latency = 1000;
+    start_run();
+    wait_cycle_start(1);
+
+    // Tracks 1 to 3 in the sync word of sub-cycle 0, at phases 0 to 2
+    downlink_rise(0, rise);
+    for (int t = 0; t < 3; t++) begin
+      txd_reset(t, t, rise + SYNC_ONES_FIRST + 100 + 350 * t);
+    end
+
+    // Track 4 in its receive word, with the latency just measured
+    downlink_rise(3, rise);
+    reset_write(3, 0, rise + DOWNLINK_CYCLES - 2000, rise + DOWNLINK_CYCLES + 22 - reset_latency, capture);
+    wait_cycles(20);
+    hold_low[3] = 1;
+    fall = u_pins.ctl_fall[3];
+    ones_end = rise + DOWNLINK_CYCLES + 45;
+    check(u_pins.ctl_rise[3] >= rise + DOWNLINK_CYCLES - 5 && fall > capture && fall < ones_end,
+          $sformatf("rf4_ctl rose at %0d and fell at %0d, not at the track reset captured at %0d",
+                    u_pins.ctl_rise[3], fall, capture));
+    note($sformatf("track 4 reset captured at phase %0d in its receive word, rf4_ctl low %0d cycles later",
+                   u_host.capture_phase, fall - capture));
+
+    // Track 1 leaves reset and joins again
+    reset_mask[0] = 1'b0;
+    reg_write(REG_TRACK_RESET, {27'h0, reset_mask});
+    hold_low[0] = 0;
+    track_reset_released(0, u_host.answer_time);
+
+    // Track 5 in the sync word of sub-cycle 1, at phase 3
+    wait_until(cycle_start + sub_len + 8);
+    downlink_rise(4, rise);
+    txd_reset(4, 3, rise + SYNC_ONES_FIRST + 300);
+
+    // Track 1 once it takes part again, at phase 4
+    for (int n = 2; n <= 4 && track_mode[0] != TRACK_ACTIVE; n++) begin
+      wait_cycle_start(n);
+    end
+    check(track_mode[0] == TRACK_ACTIVE, "track 1 did not take part again");
+    downlink_rise(0, rise);
+    txd_reset(0, 4, rise + SYNC_ONES_FIRST + 300);
+  endtask
+
+  // ========================================================================
   // Bench handshakes
   // ========================================================================
 
@@ -1762,6 +2000,9 @@ module moorhen_bb_tb;
       "radioerr": test_radioerr();
       "overload": test_overload();
       "restart":  test_restart();
+      "records":  test_records();
+      "clockstop": test_clockstop();
+      "launch":   test_launch();
       default:    fail($sformatf("unknown test %s", name));
     endcase
     finish_run();

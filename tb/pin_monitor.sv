@@ -28,6 +28,10 @@ module pin_monitor (
   logic    sync_before;
   logic [4:0] txd_before;
   logic [4:0] ctl_before;
+  longint     txd_rise [TRACKS];
+  longint     txd_fall [TRACKS];
+  longint     ctl_rise [TRACKS];
+  longint     ctl_fall [TRACKS];
 
   function automatic int edges_since_rise();
     return int'(($realtime - rise_time) / clk_period);
@@ -70,14 +74,25 @@ module pin_monitor (
     end
   endfunction
 
-  // In test mode the TXD pins of tracks 1, 2, 4 and 5 carry the scan chains
+  // In test mode the TXD pins of tracks 1, 2, 4 and 5 carry the scan
+  // chains. A track reset takes both pins low at a launch strobe too.
   always @(rf_txd or rf_ctl) begin
     for (int t = 0; t < TRACKS; t++) begin
       if (rf_txd[t] != txd_before[t]) begin
-        check_launch($sformatf("rf%0d_txd", t + 1), (reset_window[t] && !rf_txd[t]) || (in_test_mode && t != 2));
+        check_launch($sformatf("rf%0d_txd", t + 1), in_test_mode && t != 2);
+        if (rf_txd[t]) begin
+          txd_rise[t] = now;
+        end else begin
+          txd_fall[t] = now;
+        end
       end
       if (rf_ctl[t] != ctl_before[t]) begin
-        check_launch($sformatf("rf%0d_ctl", t + 1), reset_window[t] && !rf_ctl[t]);
+        check_launch($sformatf("rf%0d_ctl", t + 1), 0);
+        if (rf_ctl[t]) begin
+          ctl_rise[t] = now;
+        end else begin
+          ctl_fall[t] = now;
+        end
       end
     end
     txd_before = rf_txd;
@@ -129,6 +144,12 @@ module pin_monitor (
     sync_before = 0;
     txd_before = '0;
     ctl_before = '0;
+    foreach (txd_fall[t]) begin
+      txd_rise[t] = 0;
+      txd_fall[t] = 0;
+      ctl_rise[t] = 0;
+      ctl_fall[t] = 0;
+    end
     serial = 0;
     forever begin
       while (sync_serial == serial) @(bench_step);

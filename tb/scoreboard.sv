@@ -117,7 +117,6 @@ package scoreboard;
   int send_plan [int];
   bit radio_abort [TRACKS];
   bit hold_low [TRACKS];
-  bit reset_window [TRACKS];
   bit in_chip_reset;
   bit in_test_mode;
   int run_epoch;
@@ -419,6 +418,12 @@ package scoreboard;
   int         verdict_before [TRACKS][SLOTS];
   bit         records_valid [TRACKS];
 
+  // The first downlink after a run start or a join carries the records
+  // current from that start or the track's release on
+  longint     refresh_from [TRACKS];
+  bit         join_heard [TRACKS];
+  int         first_records [TRACKS];
+
   int         retry_count [DEVICES];
   bit         retry_pending [DEVICES];
   bit         copied [DEVICES];
@@ -457,7 +462,7 @@ package scoreboard;
       follow_start[t] = 0;
       radio_abort[t] = 0;
       hold_low[t] = 0;
-      reset_window[t] = 0;
+      first_records[t] = 0;
       for (int s = 0; s < SLOTS; s++) begin
         device_present[t][s] = 1;
       end
@@ -482,6 +487,8 @@ package scoreboard;
       taking_part[t] = 0;
       took_part[t] = 0;
       records_valid[t] = 0;
+      refresh_from[t] = 0;
+      join_heard[t] = 0;
       hop_known[t] = 0;
       ack_fresh[t] = 1;
       downlink_heard[t] = 0;
@@ -534,6 +541,7 @@ package scoreboard;
       taking_part[t] = 0;
       took_part[t] = 0;
       records_valid[t] = 0;
+      refresh_from[t] = now;
     end
   endfunction
 
@@ -590,11 +598,12 @@ package scoreboard;
       latch_timing();
       clear_retry_state();
       for (int t = 0; t < TRACKS; t++) begin
-        if (track_mode[t] == TRACK_REJOIN && release_time[t] < last_sub_end - 16) begin
+        if (track_mode[t] == TRACK_REJOIN && join_heard[t]) begin
           track_mode[t] = TRACK_ACTIVE;
           hop_known[t] = 1;
           took_part[t] = 0;
           records_valid[t] = 0;
+          refresh_from[t] = release_time[t];
         end
       end
     end
@@ -767,7 +776,12 @@ package scoreboard;
   // Downlink and control word checks
   // ========================================================================
 
+  // A released track sends its first hop word at the SUB_END of the last
+  // sub-cycle that it receives, and takes part from the next cycle start
   function automatic void hop_word_seen(int track, logic [7:0] hop, longint at);
+    if (run_active && track_mode[track] == TRACK_REJOIN && at > release_time[track]) begin
+      join_heard[track] = 1;
+    end
     if (!run_active || track_mode[track] != TRACK_ACTIVE || !taking_part[track]) begin
       return;
     end
@@ -830,16 +844,23 @@ package scoreboard;
                                     track + 1, ack));
     end
     ack_fresh[track] = 0;
-    if (records_valid[track]) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        logic [31:0] words [8];
-        for (int w = 0; w < 8; w++) begin
-          words[w] = (w < pd_words) ? records[s][w] : 32'h0;
-        end
+    for (int s = 0; s < SLOTS; s++) begin
+      logic [31:0] words [8];
+      for (int w = 0; w < 8; w++) begin
+        words[w] = (w < pd_words) ? records[s][w] : 32'h0;
+      end
+      if (records_valid[track]) begin
         check_image(IMAGE_OUT, track * SLOTS + s, words, pd_words, previous_sub_start + dl_len - 8,
                     previous_sub_start + previous_sub_len + 8,
                     $sformatf("track %0d slot %0d downlink record", track + 1, s));
+      end else begin
+        check_image(IMAGE_OUT, track * SLOTS + s, words, pd_words, refresh_from[track], sub_start + 8,
+                    $sformatf("track %0d slot %0d record in the first downlink of cycle %0d", track + 1, s,
+                              cycle_number));
       end
+    end
+    if (!records_valid[track]) begin
+      first_records[track]++;
     end
   endfunction
 
@@ -864,6 +885,7 @@ package scoreboard;
   function automatic void track_reset_released(int track, longint at);
     track_mode[track] = TRACK_REJOIN;
     release_time[track] = at;
+    join_heard[track] = 0;
     hop_next[track] = hop_table[track][0][1];
   endfunction
 

@@ -11,9 +11,10 @@ module track_resets_tb;
   // Clock, phase and the track
   // ========================================================================
 
-  real  period_ns;
-  int   cycle = 0;
-  logic clk = 1'b0;
+  real     period_ns;
+  int      cycle = 0;
+  logic    clk = 1'b0;
+  realtime edge_time = 0.0;
 
   // The cycle count moves with the rising edge, so a process that wakes on
   // that edge reads the number of the cycle that the edge starts
@@ -24,6 +25,7 @@ module track_resets_tb;
     forever begin
       #(period_ns / 2.0);
       clk = 1'b1;
+      edge_time = $realtime;
       cycle++;
       #(period_ns / 2.0);
       clk = 1'b0;
@@ -31,6 +33,7 @@ module track_resets_tb;
   end
 
   logic        rst_n = 1'b0;
+  logic        cfg_reset = 1'b0;
   logic        phase = 1'b0;
   logic [3:0]  rf_rxd = 4'd0;
   logic        rf_txd;
@@ -83,7 +86,7 @@ module track_resets_tb;
     .buf_wdata          (buf_wdata),
     .buf_ack            (buf_ack),
     .buf_rdata          (buf_rdata),
-    .cfg_reset          (1'b0),
+    .cfg_reset          (cfg_reset),
     .cfg_pd_words       (4'd1),
     .cfg_sync_threshold (3'd2),
     .bist_quiesce       (1'b0),
@@ -228,6 +231,22 @@ module track_resets_tb;
     end
   end
 
+  // The radio outputs change only at the launch strobe, the rising edge
+  // that starts a cycle with phase count 1. Only the asynchronous rst_n
+  // may take them low elsewhere.
+  always @(rf_txd or rf_ctl) begin
+    bit at_edge;
+    at_edge = (clk === 1'b1 && $realtime == edge_time);
+    if (rst_n === 1'b1 && !(at_edge && cycle % 5 == 1)) begin
+      if (at_edge) begin
+        fail($sformatf("rf_txd %b rf_ctl %b changed at the edge of phase count %0d, not at the launch strobe",
+                       rf_txd, rf_ctl, cycle % 5));
+      end else begin
+        fail($sformatf("rf_txd %b rf_ctl %b changed between clk edges", rf_txd, rf_ctl));
+      end
+    end
+  end
+
   // ========================================================================
   // Radio: control word decoder and uplink transmitter
   // ========================================================================
@@ -315,7 +334,10 @@ module track_resets_tb;
   // ========================================================================
 
   // Each task starts and ends just after a falling edge
+  int sch_cycle = 0;
+
   task automatic schedule(input logic [1:0] code, input int slot, input int subcycle);
+    sch_cycle    = cycle;
     sch_code     = code;
     sch_slot     = slot[2:0];
     sch_subcycle = subcycle[2:0];
@@ -395,6 +417,62 @@ module track_resets_tb;
     end
     #(period_ns / 4.0);
     rst_n = 1'b1;
+  endtask
+
+  // cfg_reset rises at a falling edge in the target cycle and is
+  // registered at the next rising edge; both outputs must be low from the
+  // launch strobe after that edge until the track leaves reset
+  task automatic cfg_reset_at(input int target, input int length);
+    int raised;
+    int strobe;
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+    cfg_reset = 1'b1;
+    raised    = cycle;
+    polling   = 1'b0;
+    strobe    = raised + 2;
+    while (strobe % 5 != 1) begin
+      strobe++;
+    end
+    while (cycle < strobe) begin
+      @(negedge clk);
+    end
+    if (rf_txd !== 1'b0 || rf_ctl !== 1'b0) begin
+      fail($sformatf("rf_txd %b rf_ctl %b after the launch strobe that follows cfg_reset (raised in cycle %0d)",
+                     rf_txd, rf_ctl, raised));
+    end
+    while (cycle < raised + 10) begin
+      @(negedge clk);
+    end
+    quiet            = 1'b1;
+    outstanding      = 1'b0;
+    verdict_expected = 1'b0;
+    streaming        = 1'b0;
+    control_busy     = 1'b0;
+    repeat (length) begin
+      @(negedge clk);
+    end
+    cfg_reset = 1'b0;
+  endtask
+
+  // A hop word of ones keeps rf_ctl high for ten sclk periods
+  task automatic hop_word_ones(output int rise);
+    int waited;
+    sch_hop_load = 1'b1;
+    sch_hop_word = 8'hFF;
+    @(negedge clk);
+    sch_hop_load = 1'b0;
+    schedule(CODE_SUB_END, 0, 0);
+    waited = 0;
+    while (rf_ctl !== 1'b1 && waited < 16) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (rf_ctl !== 1'b1) begin
+      fail("no hop word after SUB_END");
+    end
+    rise = cycle;
   endtask
 
   // After a reset: idle pins, then a buffer access from the first cycle
@@ -518,6 +596,26 @@ module track_resets_tb;
         recover(length - 1, 32'hC0DE0300 + 32'(trials));
         trials++;
       end
+    end
+
+    // cfg_reset at each phase while rf_txd carries the first preamble bit
+    // (24 sclk periods high), then while rf_ctl carries a hop word of ones
+    for (int offset = 0; offset < 5; offset++) begin
+      int rise;
+      schedule(CODE_DL_START, 0, 0);
+      while (rf_txd !== 1'b1 && cycle < sch_cycle + 64) begin
+        @(negedge clk);
+      end
+      if (rf_txd !== 1'b1) begin
+        fail("downlink did not start within 64 cycles");
+      end
+      cfg_reset_at(cycle + 20 + offset, 3 + offset);
+      recover(4, 32'hC0DE0400 + 32'(trials));
+      trials++;
+      hop_word_ones(rise);
+      cfg_reset_at(rise + 20 + offset, 3 + offset);
+      recover(4, 32'hC0DE0500 + 32'(trials));
+      trials++;
     end
 
     // Traffic works again

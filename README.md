@@ -351,7 +351,7 @@ levels, and the floorplan and scan-target check. Other targets:
 
 | Target | Purpose |
 |---|---|
-| `make bench` | the chip testbench's seven runs in Verilator |
+| `make bench` | the chip testbench's ten runs in Verilator |
 | `make hop-latency`, `make reset-x` | hop-loop latency and four-state reset checks |
 | `make model` | the two Murphi protocol models (outside CI) |
 | `make track-final`, `make chip-final` | each level to routed GDS |
