@@ -108,9 +108,9 @@ track reset  one track's functional logic           ``phase``, the collars,
 ===========  =====================================  ==========================
 
 No port accepts a transfer while the logic behind it is in reset. A track
-in reset drives ``rf_txd`` and ``rf_ctl`` low, gives no verdicts and never
-answers ``buf_req``, and a track reset ends any ``pd_mover`` transfer with
-that track.
+in reset takes ``rf_txd`` and ``rf_ctl`` low at the next launch strobe,
+gives no verdicts and never answers ``buf_req``, and a track reset ends
+any ``pd_mover`` transfer with that track.
 
 2.3 Modes
 ---------
@@ -941,7 +941,10 @@ counterexample, so each rule is part of the specification.
 * The hop variant is selected from the track's retry-needed bit, and the
   held word is sent only at ``SUB_END`` (R2-1 of the design review).
 * ``pd_mover`` starts a record refresh only between ``DL_LEN`` and
-  ``SUB_END`` (R2-3).
+  ``SUB_END`` (R2-3), or at a run start before its ``SUB_END``. Every
+  track that takes part or waits to join gets the window, so a track's
+  first downlink after a run start or a join carries the output image's
+  records.
 * ``pd_mover`` completes each copy within one ``SLOT_LEN``, because it
   holds one pending copy per track and the next verdict of the track can
   request the next copy.
