@@ -22,10 +22,10 @@ track,core_area_um2,315847
 track,die_area_um2,325598
 track,excepted_endpoints,0
 track,exceptions,6
-track,hold_slack_ns,0.027482
+track,hold_slack_ns,0.044329
 track,period_ns,8.51
-track,power_mw,3.48712
-track,setup_slack_ns,0.080568
-track,synth_cells,6785
+track,power_mw,3.64034
+track,setup_slack_ns,0.106936
+track,synth_cells,6902
 track,timed_endpoints,8121
-track,wire_length_um,340684
+track,wire_length_um,343209
