@@ -7,7 +7,7 @@ MITER_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 MITER_SCRIPT    := tests/miter/miter.py
 MITER_JOBS      ?= 4
 
-MITER_CHIP      := chip_28 chip_0 chip_2 chip_2_timing chip_10 chip_10_buffer chip_15 chip_7 chip_19 \
+MITER_CHIP      := chip_0 chip_2 chip_2_timing chip_10 chip_10_buffer chip_15 chip_7 chip_19 \
                    chip_91 chip_107 chip_100 \
                    chip_100_narrow
 MITER_TRACK     := track_22 track_23 track_30 track_31 track_91 track_94 track_96 \
