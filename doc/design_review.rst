@@ -380,6 +380,15 @@ the draw. The miter starts from all-zero state, which is the reset value
 of every register that a new mutant loses, so its checks show a lost
 reset only through a later reset and cover no other power-up value.
 
+On the RTL with the repairs of the first downlink refresh, the host
+nibble capture and the track outputs at a track reset, and with the
+testbench runs records, clockstop and launch, the chip's draw catches 27
+of 30 mutants and 19 of 20 control mutants (run R41). Chip mutants 0, 2
+and 10 and control mutant 91 survive. Mutant 15 is caught, and mutant
+28's register no longer exists. The track's draw catches 26 of 30 with
+the track reset testbench and 24 of 30 with the chip testbench alone,
+and leaves mutants 14, 20, 21 and 29 (run R42).
+
 The answer for each survivor is given in the following table. "Undecided"
 means that the PDR proof ran into its 600 s limit and that the BMC found
 no difference up to the depth given.

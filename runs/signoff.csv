@@ -1,20 +1,20 @@
 name,figure,value
 moorhen_bb,bench_mbist_cycles,10263
 moorhen_bb,bench_sample_cycles,15
-moorhen_bb,cell_area_um2,286880
+moorhen_bb,cell_area_um2,292126
 moorhen_bb,core_area_um2,2.64173e+06
 moorhen_bb,die_area_um2,5.5319e+06
-moorhen_bb,excepted_endpoints,312
+moorhen_bb,excepted_endpoints,308
 moorhen_bb,exceptions,16
-moorhen_bb,hold_slack_ns,0.006578
+moorhen_bb,hold_slack_ns,0.033018
 moorhen_bb,max_delays_ns,48.51
 moorhen_bb,multicycles,13
 moorhen_bb,period_ns,8.51
-moorhen_bb,power_mw,31.4868
-moorhen_bb,setup_slack_ns,0.141683
-moorhen_bb,synth_cells,13135
-moorhen_bb,timed_endpoints,22294
-moorhen_bb,wire_length_um,1.39016e+06
+moorhen_bb,power_mw,32.2152
+moorhen_bb,setup_slack_ns,0.611901
+moorhen_bb,synth_cells,13804
+moorhen_bb,timed_endpoints,23361
+moorhen_bb,wire_length_um,1.43651e+06
 track,bench_mbist_cycles,10263
 track,bench_sample_cycles,15
 track,cell_area_um2,133797
