@@ -67,7 +67,8 @@ set handle [open $netlist]
 set text   [read $handle]
 close $handle
 
-set async_blocks [regexp -all {always @\(posedge \S+ , (?:neg|pos)edge \S+ \)} $text]
+# An escaped name ends in a space before the comma, a plain one does not
+set async_blocks [regexp -all {always @\(posedge \S+ ?, (?:neg|pos)edge \S+ ?\)} $text]
 select -assert-count $async_blocks t:\$adff t:\$aldff
 if {[regexp -line {^\s*initial\M} $text]} {
   error "$netlist holds an initial statement"
