@@ -194,8 +194,8 @@ gates' tree.
 
 ``clk`` is the only clock of the core. The forwarded clocks leave three
 clock gates that are placed beside their pads, and the ``hclk_rx`` domain
-holds only the capture register and the write side of the FIFO, also by
-its pads. ``rst_n`` is asserted asynchronously and released by a
+holds only the write side of the FIFO, whose entries capture
+``host_rxd`` directly, also by its pads. ``rst_n`` is asserted asynchronously and released by a
 two-stage synchronizer in each domain. In test mode every reset follows
 the pin.
 

@@ -254,6 +254,9 @@ def memory_session(args, out, level):
                                               "end": end.strip("{}")}
         elif fields[0] == "tracks" and len(fields) == 2 and fields[1].isdigit():
             session["tracks"] = int(fields[1])
+        elif fields[0] == "lead" and len(fields) == 4:
+            number(fields[2], name)
+            number(fields[3], name)
         elif line == "session done":
             session["done"] = True
         else:
