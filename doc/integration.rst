@@ -185,8 +185,8 @@ track's Liberty views are written from the routed database, one corner in
 each session from that corner's parasitics and without a driving cell, so
 the fast view carries the fast clock-to-output. Every partition port is registered inside the
 track. The track's clock latency from its clk pin to its registers is
-about 1.40 ns at the slow corner through its gate trees (1.33 to
-1.52 ns, run R36), and its slot buffer is clocked from the root of the
+about 1.50 ns at the slow corner through its gate trees (1.42 to
+1.61 ns, run R42), and its slot buffer is clocked from the root of the
 gates' tree.
 
 4 Clocks and resets
@@ -229,20 +229,24 @@ chip     ``u_pd_mover.u_unit_gate``, ``u_cfg_regs.u_register_gate``,
 5 Known limits of this release
 ==============================
 
-Release 1.4 is open at both levels on the mutant score alone (run R36).
-The limits that an integrator must know are these.
+Release 1.4 with its three RTL repairs was signed off in run R42 at the
+track, and the chip CHIPVERDICT. The limits that an integrator must know
+are these.
 
 =====================================  ==============================================
-Limit                                  Figure (run R36)
+Limit                                  Figure (run R42)
 =====================================  ==============================================
-mutant scores                          track and chip 25 of 30 caught, 26 needed
-                                       (signoff/pending, design review section 4)
-setup and hold, chip                   +0.142 ns and +0.007 ns
-setup and hold, track                  +0.081 ns and +0.027 ns
+mutant scores                          track 26 of 30 (24 by the chip testbench
+                                       alone, which a release counts), chip 27 of
+                                       30 (design review section 4)
+setup and hold, chip                   +0.612 ns and +0.033 ns
+setup and hold, track                  +0.107 ns and +0.044 ns
 gated units not proved                 ``chan_filter``, ``timing_rec`` and the
                                        track as a whole, undecided (tests/gating)
-SRAM read slack at the chip level      +1.601 to +2.953 ns, 0.22 to 0.33 ns below
-                                       release 1.3
+radio outputs, chip's share            11.57 of 14.85 ns at the slow corner
+run start                              about 2,200 cycles longer with five tracks
+                                       out of reset, for the record refreshes
+                                       (interface section 6.1)
 fast-corner SRAM timing                the kit's -55 C view stands in for -40 C
 ATPG                                   no pattern set; scan checked by a flush test
 =====================================  ==============================================

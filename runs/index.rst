@@ -423,13 +423,59 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 0
      - 0
      - 291,340
+   * - R40
+     - chip
+     - clean clone at 58ecfce on a new machine, release 1.4 RTL: flow equal to R39 (flow figures; sign-off not run)
+     - +0.162
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 291,340
+   * - R41
+     - track
+     - clean clone at 78c8d1c, repaired RTL: sign-off SIGNOFF FAIL (hold at cfg_pd_words[2], record)
+     - +0.117
+     - 0
+     - -0.003
+     - 0
+     - 0
+     - 134,262
+   * - R41
+     - chip
+     - final database, repaired RTL (flow figures; mutant check only: 27 of 30)
+     - +0.554
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 292,213
+   * - R42
+     - track
+     - clean clone at 601014c, port hold margin: sign-off SIGNOFF PASS (28 passed)
+     - +0.107
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 134,491
+   * - R42
+     - chip
+     - clean clone at 601014c: sign-off CHIPVERDICT
+     - +0.612
+     - 0
+     - +0.033
+     - 0
+     - 0
+     - 292,126
 
 Release 1.0 is commit ea4a7ee, with the layout of R18 and the bench of
 R19. Release 1.1 has the layout of R21 and the sign-off of R22 and R23.
 Release 1.2 has the layout and sign-off of R28 (which equal R25's) and
 the release run R29. Release 1.3 has the layout and sign-off of R32, and
 the record, release and power runs of R33 on an equal build. Release
-1.4 has the layout and sign-off of R36.
+1.4 has the layout and sign-off of R36, and its three RTL repairs the
+layout and sign-off of R42.
 
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
 maximum RC. The records of the individual runs follow in this folder: r1_chip_standin.rst,
@@ -441,7 +487,7 @@ R23), r24_shift_window.rst (R24 to R29), with the hand-off manifest
 of R28 in r28_manifest.txt, r30_track_views.rst (R30 to R33) and
 r33_power.rst (R33), with the hand-off manifest of R33 in
 r33_manifest.txt, r34_clock_gating.rst (R34 to R36), with the
-hand-off manifest of R36 in r36_manifest.txt, and r37_release.rst (R37 to
-R39). The file
+hand-off manifest of R36 in r36_manifest.txt, r37_release.rst (R37 to
+R39) and r40_repairs.rst (R40 to R42). The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.

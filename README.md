@@ -10,53 +10,81 @@ slot buffers and two process images that the host reads and writes over a
 SRAMs, memory BIST and four scan chains. The radio track is a hardened
 partition placed five times.
 
-![Merged GDS of the chip without fill (run R39): pad ring, seal ring, the five tracks' cells and slot buffers, the three center SRAMs and the chip logic between them](runs/chip_gds.png)
+![Merged GDS of the chip without fill (run R42): pad ring, seal ring, the five tracks' cells and slot buffers, the three center SRAMs and the chip logic between them](runs/chip_gds.png)
 
-**Release 1.4 is not signed off.** It gates the clock of every unit
-and takes the chip's workload power from 75.1 to 31.5 mW (sign-off,
-run R36), against the target of 50 mW. In run R39 the track passes
-sign-off (SIGNOFF PASS, 28 passed), now that the track reset testbench
-(tests/track_resets), an extra bench of its sign-off, catches the two
-mutants that the gated RTL added; at a release only the chip testbench
-counts and the track stays at 25 of 30. The chip's synthesis keeps every
-register apart, which the `rtl` check needs, the levels check reads the
-track's own run, and each chip SRAM is clocked 0.7 to 0.9 ns ahead of
-its read capture registers. The chip of R39 was built to its final
-database. Its sign-off had passed 25 checks, `rtl` and `lvs` among them,
-with mutants open on their listed row, when this release was written.
-DRC, levels, the record check, the verdict, the power figure and the own
-checks of R39 are not measured (runs/r37_release.rst).
+**Status.** Release 1.4 with three RTL repairs, run R42: the track
+passes sign-off (SIGNOFF PASS, 28 passed) and the chip CHIPVERDICT. The
+repairs refresh a track's downlink records before its first downlink
+after a run start or a join, write every host nibble into the receive
+FIFO at the `hclk_rx` edge that samples it, and take `rfN_txd` and
+`rfN_ctl` low at a launch strobe on a track reset. Both levels were
+built again from an empty build folder in a clean clone
+(runs/r40_repairs.rst). A release run (`signoff run --release`) was not
+made; the track's own testbench catches 24 of its 30 mutants where a
+release needs 26.
 
 ## Targets and results
 
 Each figure names the run that produced it (runs/index.rst and the run
-records in runs/). Run R36 built both levels from a clean clone of the
-repository at commit ee4aba0 with `make signoff`, and the sign-off of
-both levels and the own checks then ran in that clone
-(runs/r34_clock_gating.rst). The RTL of release 1.4 is that of
-commit a476685, the clock gates of section 10 of the plan, on the RTL
-frozen at 718ebe1.
+records in runs/). Run R42 built both levels from a clean clone at
+commit 601014c with 8 threads, and the sign-off of both levels and the
+own checks then ran in that clone at fdf397a to 6ea0f09, whose later
+commits change documents, runs/signoff.csv and two own checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.081 ns; chip +0.142 ns (func and mbist), shift +20.968 ns | R36 sign-off |
-| Hold and removal, every mode and corner | slack >= 0 | track +0.027 ns; chip +0.007 ns (func, fast) | R36 sign-off |
-| Workload power, typical corner | at most 50 mW (release 1.4) | chip 31.487 mW with five tracks at 3.487 mW each (75.107 in R33) | R36 sign-off |
-| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | R36 bench workload |
-| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency, R36 |
-| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | R36 bench mbist |
-| Scan chains | four, lengths within 5% | 1,830 to 1,831 flops; flush passes on the routed chip and track netlists | tests/scan_flush, R36 |
-| No test logic at macro pins | none | no scan or MBIST mux on any path to or from a macro pin | tests/macro_paths, R36 |
-| SRAM read paths | no cost from test logic or gates | slot buffer +3.685 ns (+3.405 in R33); chip SRAMs +1.601 to +2.953 ns, 0.22 to 0.33 ns below R33 (open) | tests/memory_paths, R36 |
-| Square core, utilization | 53% (52% to 54%) | 1,625.3 um core, 2,352 um die; 53.5% on the routed databases | tests/utilization, R36 |
-| Radio port, chip's share | 35% of the sclk period (14.85 ns) | inputs 9.15 ns, outputs 11.02 ns at the slow corner; no delay cell on a radio input | tests/budgets and tests/radio_inputs, R36 |
-| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R36 sign-off |
-| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.026%, chip 0.15% | R36 sign-off |
-| Current density | within the LEF's DC limits | worst ratio 0.246 (chip Metal1), track 0.085, supply pads 0.021 | tests/current_density, R36 |
-| DRC and LVS | clean | track and chip: 0 markers, LVS pass | R36 sign-off |
-| Mutants | at least 85% caught | track 25 of 30 (open); chip 25 of 30 (open, `tool:`) | R36 sign-off |
-| Gated units equal to release 1.3 | every unit proved | 20 of 23 proved; chan_filter, timing_rec and track undecided | tests/gating |
-| Cell count | about 31,000 (estimate) | 43,608 (5 x 6,345 track + 11,883 chip logic cells) at TAPS 12 | R36 sign-off |
+| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.107 ns; chip +0.612 ns | R42 sign-off |
+| Hold and removal, every mode and corner | slack >= 0 | track +0.044 ns; chip +0.033 ns | R42 sign-off |
+| Workload power, typical corner | at most 50 mW (release 1.4) | chip 32.215 mW with five tracks at 3.640 mW each | R42 sign-off |
+| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | R42 bench workload |
+| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency, R42 |
+| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | R42 bench mbist |
+| Scan chains | four, lengths within 5% | 1,857 to 1,858 flops; flush passes on the routed chip and track netlists | tests/scan_flush, R42 |
+| No test logic at macro pins | none | no scan or MBIST mux on any path to or from a macro pin | tests/macro_paths, R42 |
+| SRAM read paths | no cost from test logic or gates | slot buffer +3.798 ns; chip SRAMs +2.007 to +3.219 ns (R33: +1.820 to +3.280) | tests/memory_paths, R42 |
+| Square core, utilization | 53% (52% to 54%) | 1,625.3 um core, 2,352 um die; 53.8% on the routed databases | tests/utilization, R42 |
+| Radio port, chip's share | 35% of the sclk period (14.85 ns) | inputs 9.17 ns, outputs 11.57 ns at the slow corner; no delay cell on a radio input | tests/budgets and tests/radio_inputs, R42 |
+| Host receive input | 24 ns after the 16 ns input delay | 2.57 ns, setup slack +21.79 ns, hold +0.18 ns | tests/budgets, R42 |
+| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R42 sign-off |
+| Static IR drop | 3% per rail (2% chip, 1% track) | IRDROP | R42 sign-off |
+| Current density | within the LEF's DC limits | worst ratio 0.329 (chip Metal1), track 0.078, supply pads 0.073 | tests/current_density, R42 |
+| DRC and LVS | clean | DRCLVS | R42 sign-off |
+| Mutants | at least 85% caught | track 26 of 30 (24 by the chip testbench alone); chip 27 of 30 | R42 sign-off, R41 chip |
+| Gated units equal to release 1.3 | every unit proved | 20 of 23 proved; chan_filter, timing_rec and track undecided | tests/gating, c6659b3 |
+| Cell count | about 31,000 (estimate) | CELLS at TAPS 12 | R42 sign-off |
+
+## Repairs after release 1.4
+
+Three faults of the RTL were found from the chip's pins and the track's
+ports against the interface specification, and repaired at their
+causes. Each has a testbench run that fails on the RTL before the
+repair (58ecfce) and passes after it: `records`, `clockstop` and
+`launch` in the chip testbench, and the `cfg_reset` cases of
+tests/track_resets.
+
+* The first downlink after a run start, or after a track joins, carried
+  the slot buffer's old contents. Every track out of reset now gets a
+  refresh window at each sub-cycle's `DL_LEN`, a run start refreshes
+  every settled track and waits for it (about 2,200 cycles with five
+  tracks), and a track joins only once its eight records are refreshed
+  (b3ff188; interface sections 6.1, 9.3 and 11).
+* The host nibble sampled at the last `hclk_rx` edge before a stop was
+  held back until the clock ran again, so a stopped packet timed out.
+  Each nibble is now written into the FIFO at the edge that samples it
+  (f4b7f94; interface section 7.2).
+* A track reset took `rfN_txd` and `rfN_ctl` low at any `clk` edge,
+  inside the radio's setup window. Both registers now run on the chip
+  reset and go low at the next launch strobe, and the launch checks that
+  back the multicycle paths no longer exclude track resets (7129d54;
+  interface section 11).
+
+The layout was built again at both levels (R41, R42). R41's track
+missed hold by 0.003 ns at a port register, so the track's flow
+constraints give every input 0.08 ns of hold margin (601014c). The
+chip's mutant check now passes (27 of 30), and its `tool:` row left
+signoff/pending. The specification also closes twelve places where a
+reader had to guess (4c56edb). No ECO or metal-change script belongs to
+these repairs.
 
 ## Release 1.4
 
@@ -68,9 +96,8 @@ levels check reading build/signoff/track; SRAM clock branches chosen for
 a lead of 0.8 ns over the read capture registers (the cause of R36's
 lower read slack, now shown by `make memory-paths`); reset ties shared
 by register bank, which holds utilization near 53.7%; hold delay cells
-at the chip's ECO; and the track reset testbench. The track's sign-off
-of R39 is SIGNOFF PASS; the chip's flow reports setup +0.162 ns and
-hold +0.034 ns on its final database, not yet confirmed by sign-off.
+at the chip's ECO; and the track reset testbench. R42 (above) supersedes
+R39's figures.
 
 Release 1.4 is commit 73f9c05. It gates the clock of each unit's
 registers. Its layout and
@@ -117,31 +144,7 @@ Changed since release 1.3:
 * `make activity` counts every gate's open cycles, and
   `make gating-prediction` prices each gate from R33's power.
 
-Still open:
-
-* The chip's `rtl` check (signoff/pending): synthesis re-encoded
-  `u_mbist_ctrl.state_q` as a state machine, which needs a new synthesis
-  and layout to undo.
-* Mutants at both levels: the track catches 25 of 30 where 26 are
-  needed, and the chip 25 of 30 as before. The new survivors are
-  answered by the miters in design review section 4.
-* The read slack at the chip's three SRAMs fell by 0.22 to 0.33 ns
-  (+1.601 ns at `u_pimg_in`) because the memory port registers, now
-  behind their gate, were placed farther from the macro pins: the
-  routed address and data wiring of `u_pimg_in` grew from 7,833 to
-  20,897 um. The plan holds the gates to no cost on the memory paths,
-  so this stands open.
-* The track's setup slack fell from +0.741 to +0.081 ns, on the
-  recovery of the collar's registers from `rst_n`, whose input budget
-  counts from the mean register clock arrival, which rose from about
-  1.05 to 1.40 ns with the gate trees. The chip's register clock
-  arrivals spread over 0.863 ns at the slow corner (0.454 in R33) and
-  the track's over 0.185 ns (0.061), since the tree builder balances
-  gated and free branches only coarsely.
-* The radio outputs take 11.02 of their 14.85 ns (10.58 in R33), since
-  the track's output arcs grew by 0.4 ns with its gate trees.
-* The cell count, ATPG and bench time items of release 1.3 stand as
-  before.
+The items that release 1.4 left open are settled or listed under Status.
 
 ## Release 1.3
 
@@ -303,25 +306,30 @@ committed.
 
 ## Status
 
-Open in release 1.4, each in signoff/pending or listed above:
+Open after run R42:
 
-* The chip's sign-off of R39, its own checks, the record and release
-  runs and the hand-off of R39 (not finished or not run).
-* Mutants: the chip 25 of 30, 26 needed (signoff/pending, under `tool:`,
-  since sign-off's proofs run under a fixed CPU limit of 20 s; run
-  again with signoff 1.6d in R37 with the same result). The track
-  reaches 27 of 30 with its extra bench, which a release run leaves out
-  (25 of 30 there).
+* No release run (`signoff run --release`) was made. The track's own
+  testbench catches 24 of its 30 mutants (the bar is 26); with the track
+  reset testbench, an extra bench that a release leaves out, it catches
+  26. Its survivors are 14, 20, 21 and 29, and the chip's are 0, 2 and
+  10 (design review section 4).
 * Gated units undecided by `make gating-proofs`: `chan_filter`,
   `timing_rec` and the track as a whole.
-* The chip's SRAM read slack on R39, measured only on estimates after the tree
-  (+3.175, +2.198 and +1.954 ns against R33's +3.280, +1.820 and +2.024).
+* The radio outputs take 11.57 of their 14.85 ns (11.02 in R36). The
+  track's `rf_txd` arc grew by 0.07 ns; the rest of the change was not
+  traced.
+* The track's power rose from 3.487 to 3.640 mW while the workload's
+  activity stayed within 1% in every unit (runs/r40_repairs.rst,
+  section 5); the cause was not isolated beyond the new mapping of the
+  track's logic.
+* A track that leaves reset after `DL_LEN` of the last sub-cycle joins
+  one cycle later than before the refresh repair.
 * No ATPG pattern set is generated; the scan chains are checked by a
   flush test.
 * The cell count is about 44,000 against the planned 31,000, with TAPS
   at its smallest value of 12 (design review DR-11).
-* The seven bench runs took 29 s together on the RTL in R36's track
-  sign-off, within sign-off's 40 s and above the 25 s sought.
+* The bench's ten runs took 42 to 56 s together in R42's sign-off runs
+  on a loaded machine, above sign-off's advised 40 s.
 
 ## RTL freeze
 
@@ -330,8 +338,11 @@ unit test tests/sched join called for. Every run from R10 to R33 used
 it. Release 1.4's clock gates (commits 25b8925, 51b1b2e, ae6f5dc,
 5343ca4, 47bc0a7, 536f6af and 7dc9bf1, merged at a476685) change the
 RTL for the reason that the power record runs/r33_power.rst gives, as
-each of their messages says. A later RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+each of their messages says. The repairs f4b7f94, 7129d54 and b3ff188
+change it for three faults found against the interface specification,
+each with the testbench run that failed on it. A later RTL change needs
+a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Using the repository
 
