@@ -229,9 +229,9 @@ chip     ``u_pd_mover.u_unit_gate``, ``u_cfg_regs.u_register_gate``,
 5 Known limits of this release
 ==============================
 
-Release 1.4 with its three RTL repairs was signed off in run R42 at the
-track, and the chip CHIPVERDICT. The limits that an integrator must know
-are these.
+Release 1.4 with its three RTL repairs passes sign-off at both levels in
+run R42. A release run was not made. The limits that an integrator must
+know are these.
 
 =====================================  ==============================================
 Limit                                  Figure (run R42)

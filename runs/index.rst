@@ -461,7 +461,7 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 134,491
    * - R42
      - chip
-     - clean clone at 601014c: sign-off CHIPVERDICT
+     - clean clone at 601014c: sign-off SIGNOFF PASS (30 passed)
      - +0.612
      - 0
      - +0.033
@@ -488,6 +488,7 @@ of R28 in r28_manifest.txt, r30_track_views.rst (R30 to R33) and
 r33_power.rst (R33), with the hand-off manifest of R33 in
 r33_manifest.txt, r34_clock_gating.rst (R34 to R36), with the
 hand-off manifest of R36 in r36_manifest.txt, r37_release.rst (R37 to
-R39) and r40_repairs.rst (R40 to R42). The file
+R39) and r40_repairs.rst (R40 to R42), with the hand-off manifest of R42
+in r42_manifest.txt. The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.

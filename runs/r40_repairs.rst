@@ -111,7 +111,7 @@ input). Sign-off reads them with its own constraints.
 Track, fast corner          R41         R42
 ==========================  ==========  ==========
 Hold, sign-off (ns)         -0.003      +0.044
-Hold buffers (tree, route)  81 + 67     see log
+Hold buffers (tree, route)  81 + 67     81 + 0
 Setup, sign-off (ns)        +0.117      +0.107
 Cell area (um2)             134,262     134,490
 ==========================  ==========  ==========
@@ -131,19 +131,27 @@ Track hold (ns)          +0.027       +0.044       track sign-off
 Track power (mW)         3.487        3.640        track sign-off
 Track mutants            25 of 30     26 of 30     track sign-off
 Track synthesis cells    6,785        6,902        track sign-off
-Chip setup (ns)          +0.142       +0.612       chip record run
-Chip hold (ns)           +0.007       +0.033       chip record run
-Chip power (mW)          31.487       32.215       chip record run
-Chip cell area (um2)     286,880      292,126      chip record run
-Chip synthesis cells     13,135       13,804       chip record run
-Chip timed endpoints     22,294       23,361       chip record run
-Chip mutants             25 of 30     27 of 30     R41 ``--only mutants``
+Chip verdict            FAIL         PASS         chip sign-off
+Chip setup (ns)          +0.142       +0.612       chip sign-off
+Chip hold (ns)           +0.007       +0.033       chip sign-off
+Chip power (mW)          31.487       32.215       chip sign-off
+Chip IR drop (%)         0.15         0.147        chip sign-off
+Chip cell area (um2)     286,880      292,126      chip sign-off
+Chip synthesis cells     13,135       13,804       chip sign-off
+Chip timed endpoints     22,294       23,361       chip sign-off
+Chip mutants             25 of 30     27 of 30     chip sign-off
+Cells of both levels     43,608       44,765       chip sign-off, levels
 =======================  ===========  ===========  =====================
 
 The chip's synthesis cells and endpoints rose with release 1.4's
 synthesis that keeps equal registers apart (R37 to R39, +119 flops) and
 with the repairs. The track's power rose by 0.153 mW a track and the
-chip's by 0.73 mW, five times that. The workload's activity on the RTL
+chip's by 0.73 mW, five times that. ``make power-by-unit POWER_RUN=R42``
+puts 0.151 mW of the track's rise in its clock tree (1.686 mW in R36,
+1.837 in R42), and every unit's registers and logic within 0.004 mW of
+R36. The tree builder placed 25 ``sg13g2_buf_16`` delay buffers on the
+track's free-running branch, against 19 in R40, to balance it against
+the gate trees of the new placement. The workload's activity on the RTL
 (``make activity``) is unchanged to within 1% in every unit except the
 slot buffers (262 writes against 192, the first refresh). The track's
 synthesis gave 117 more cells (6,786 to 6,903) for a change of two
@@ -154,8 +162,8 @@ registers, since ABC mapped the whole track afresh: fewer ``xor2`` and
 =========
 
 The chip's draw on the repaired RTL catches 27 of 30 mutants and 19 of
-20 control mutants (R41, ``--only mutants``, 851 s, RTL and testbench
-equal to R42's). Mutants 0, 2 and 10 and control mutant 91 survive, all
+20 control mutants, first in R41 (``--only mutants``, 851 s) and again in
+R42's sign-off (1,054 s). Mutants 0, 2 and 10 and control mutant 91 survive, all
 of them survivors of release 1.4 with the answers of design review
 section 4. The ``tool:`` row of the chip's mutant check was removed from
 signoff/pending, since sign-off reported that nothing failed under it.
@@ -164,14 +172,54 @@ of 30 with the chip testbench alone, which is what a release counts
 (mutants 14, 20, 21 and 29 survive). A release run of the track
 therefore fails on the mutant bar.
 
-7 What went unchecked
+7 Sign-off and own checks
+=========================
+
+The runs below ran in R42's clone. Each ``--record --only`` run renewed
+the figures of the checks it names in runs/signoff.csv, which was then
+committed (b9df6a3, fdf397a), so that the full runs compare with R42's
+own figures.
+
+======================================================  ==========================================
+Run                                                     Result
+======================================================  ==========================================
+track ``--record --only`` (bench, slack, power, ...)    10 passed, figures written
+track, full (601014c to b9df6a3)                        SIGNOFF PASS, 28 passed
+chip ``--record --only`` (bench, slack, power, ...)     10 passed, figures written
+chip ``--record --only placement,constrained``          2 passed, figures written
+chip, full (fdf397a)                                    SIGNOFF PASS, 30 passed
+own checks except flat timing (601014c)                 all pass except reset-x, see below
+reset-x (6ea0f09)                                       RESET_X PASS, 19 outputs known
+``make memory-paths``, ``make budgets`` (bfcae87)       PASS
+``make flat-timing`` (87e1756)                          PASS
+``make power-by-unit POWER_RUN=R42``                    written, section 5
+``make handoff`` (87e1756)                              25 files, both verdicts PASS
+                                                        (r42_manifest.txt)
+======================================================  ==========================================
+
+Two own checks failed on the new build for faults of their own, which
+were mended. The four-state reset check counted its netlist's
+asynchronous-reset blocks by a pattern that only escaped names matched,
+and the chip top's new check-only registers (``records_written_q``,
+``running_q``) gave 946 flip-flops against 940 blocks (6ea0f09). The
+budget tables stopped on the clock lead lines that
+``memory_timing.tcl`` prints since 0f4273b (bfcae87).
+
+The chip's SRAM read slack at the slow corner is +3.219 ns at
+``u_hop_table``, +2.232 at ``u_pimg_in`` and +2.007 at ``u_pimg_out``,
+with clock leads of 0.664, 1.028 and 0.793 ns (R33: +3.280, +1.820 and
++2.024). The slot buffer reads +3.798 ns. The radio inputs take 9.17 ns
+and the outputs 11.57 ns of their 14.85 ns share (R36: 9.15 and 11.02).
+The track's ``rf_txd`` arc grew by about 0.07 ns, and the rest of the
+outputs' 0.55 ns was not traced. ``host_rxd`` takes 2.57 ns of its 24 ns
+at the slow corner, with +0.18 ns of hold at the fast corner, now that
+it reaches the FIFO entries directly.
+
+8 What went unchecked
 =====================
 
 * ``signoff run --release`` was not run at either level. By sign-off's
   note the track would fail it on mutants (24 of 30 by the design's own
   testbench).
-* The chip's mutant score comes from R41's clone, whose RTL and testbench
-  equal R42's; the mutant check of R42's full chip sign-off is listed
-  with its result in section 8.
 * The bench's ten runs took 42 to 56 s together on the loaded machine
   (sign-off's note), above the 40 s that sign-off advises.

@@ -13,7 +13,8 @@ partition placed five times.
 ![Merged GDS of the chip without fill (run R42): pad ring, seal ring, the five tracks' cells and slot buffers, the three center SRAMs and the chip logic between them](runs/chip_gds.png)
 
 **Status.** Release 1.4 with three RTL repairs, run R42: the track
-passes sign-off (SIGNOFF PASS, 28 passed) and the chip CHIPVERDICT. The
+passes sign-off (SIGNOFF PASS, 28 passed) and so does the chip (SIGNOFF
+PASS, 30 passed). The
 repairs refresh a track's downlink records before its first downlink
 after a run start or a join, write every host nibble into the receive
 FIFO at the `hclk_rx` edge that samples it, and take `rfN_txd` and
@@ -46,12 +47,12 @@ commits change documents, runs/signoff.csv and two own checks.
 | Radio port, chip's share | 35% of the sclk period (14.85 ns) | inputs 9.17 ns, outputs 11.57 ns at the slow corner; no delay cell on a radio input | tests/budgets and tests/radio_inputs, R42 |
 | Host receive input | 24 ns after the 16 ns input delay | 2.57 ns, setup slack +21.79 ns, hold +0.18 ns | tests/budgets, R42 |
 | Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R42 sign-off |
-| Static IR drop | 3% per rail (2% chip, 1% track) | IRDROP | R42 sign-off |
+| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.019%, chip 0.147% | R42 sign-off |
 | Current density | within the LEF's DC limits | worst ratio 0.329 (chip Metal1), track 0.078, supply pads 0.073 | tests/current_density, R42 |
-| DRC and LVS | clean | DRCLVS | R42 sign-off |
-| Mutants | at least 85% caught | track 26 of 30 (24 by the chip testbench alone); chip 27 of 30 | R42 sign-off, R41 chip |
+| DRC and LVS | clean | track and chip: 0 markers, LVS pass | R42 sign-off |
+| Mutants | at least 85% caught | track 26 of 30 (24 by the chip testbench alone); chip 27 of 30 | R42 sign-off |
 | Gated units equal to release 1.3 | every unit proved | 20 of 23 proved; chan_filter, timing_rec and track undecided | tests/gating, c6659b3 |
-| Cell count | about 31,000 (estimate) | CELLS at TAPS 12 | R42 sign-off |
+| Cell count | about 31,000 (estimate) | 44,765 over both levels at TAPS 12 | R42 sign-off |
 
 ## Repairs after release 1.4
 
@@ -318,10 +319,10 @@ Open after run R42:
 * The radio outputs take 11.57 of their 14.85 ns (11.02 in R36). The
   track's `rf_txd` arc grew by 0.07 ns; the rest of the change was not
   traced.
-* The track's power rose from 3.487 to 3.640 mW while the workload's
-  activity stayed within 1% in every unit (runs/r40_repairs.rst,
-  section 5); the cause was not isolated beyond the new mapping of the
-  track's logic.
+* The track's power rose from 3.487 to 3.640 mW, 0.151 mW of it in the
+  track's clock tree, whose builder placed six more `sg13g2_buf_16`
+  delay buffers on the free-running branch (runs/r40_repairs.rst,
+  section 5).
 * A track that leaves reset after `DL_LEN` of the last sub-cycle joins
   one cycle later than before the refresh repair.
 * No ATPG pattern set is generated; the scan chains are checked by a
