@@ -210,8 +210,17 @@ The chip's SRAM read slack at the slow corner is +3.219 ns at
 with clock leads of 0.664, 1.028 and 0.793 ns (R33: +3.280, +1.820 and
 +2.024). The slot buffer reads +3.798 ns. The radio inputs take 9.17 ns
 and the outputs 11.57 ns of their 14.85 ns share (R36: 9.15 and 11.02).
-The track's ``rf_txd`` arc grew by about 0.07 ns, and the rest of the
-outputs' 0.55 ns was not traced. ``host_rxd`` takes 2.57 ns of its 24 ns
+The worst output path runs from ``u_track5/rf_txd`` to ``rf5_txd``::
+
+    0.2762   35.7693 ^ clkbuf_u_track5/X (sg13g2_buf_16)
+    2.6284   38.4188 ^ u_track5/rf_txd (track)
+    0.7988   39.2176 ^ _13549_/X (sg13g2_mux2_2)
+    4.8726   44.0903 ^ u_pad_ring.u_pad_rf5_txd/pad (sg13g2_IOPadOut16mA)
+    3.1372   slack (MET)
+
+The track's ``rf_txd`` arc grew by about 0.07 ns against R40's view.
+R36's path reports were not kept, so the rest of the outputs' 0.55 ns is
+not split by stage. ``host_rxd`` takes 2.57 ns of its 24 ns
 at the slow corner, with +0.18 ns of hold at the fast corner, now that
 it reaches the FIFO entries directly.
 
