@@ -232,3 +232,9 @@ it reaches the FIFO entries directly.
   testbench).
 * The bench's ten runs took 42 to 56 s together on the loaded machine
   (sign-off's note), above the 40 s that sign-off advises.
+* CI (``.ci/run`` with an empty HOME) passed in a fresh clone of 87e1756;
+  the later commits change documents and runs/ only.
+* A track reset in the chip testbench falls once inside a control word
+  (track 4's receive word) and never inside a hop word; the track reset
+  testbench covers both at all five phases. Downlink records are
+  compared on word 0 only, since the runs use ``PD_WORDS`` 1.
