@@ -230,8 +230,8 @@ chip     ``u_pd_mover.u_unit_gate``, ``u_cfg_regs.u_register_gate``,
 ==============================
 
 Release 1.4 with its three RTL repairs passes sign-off at both levels in
-run R42. A release run was not made. The limits that an integrator must
-know are these.
+run R42. At a release run the chip passes and the track fails on its
+mutant score alone. The limits that an integrator must know are these.
 
 =====================================  ==============================================
 Limit                                  Figure (run R42)

@@ -169,8 +169,8 @@ section 4. The ``tool:`` row of the chip's mutant check was removed from
 signoff/pending, since sign-off reported that nothing failed under it.
 The track's draw catches 26 of 30 with the track reset testbench and 24
 of 30 with the chip testbench alone, which is what a release counts
-(mutants 14, 20, 21 and 29 survive). A release run of the track
-therefore fails on the mutant bar.
+(mutants 14, 20, 21 and 29 survive), so the track's release run fails
+on the mutant bar (section 7).
 
 7 Sign-off and own checks
 =========================
@@ -195,6 +195,9 @@ reset-x (6ea0f09)                                       RESET_X PASS, 19 outputs
 ``make power-by-unit POWER_RUN=R42``                    written, section 5
 ``make handoff`` (87e1756)                              25 files, both verdicts PASS
                                                         (r42_manifest.txt)
+chip ``--release`` (957af43)                            SIGNOFF PASS, 30 passed
+track ``--release`` (957af43)                           SIGNOFF FAIL, 27 passed, failed:
+                                                        mutants (24 of 30)
 ======================================================  ==========================================
 
 Two own checks failed on the new build for faults of their own, which
@@ -227,9 +230,14 @@ it reaches the FIFO entries directly.
 8 What went unchecked
 =====================
 
-* ``signoff run --release`` was not run at either level. By sign-off's
-  note the track would fail it on mutants (24 of 30 by the design's own
-  testbench).
+* The track's release run fails on mutants, 24 of 30 by the chip
+  testbench, which is all that a release counts::
+
+      fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+
+  Mutants 11 (``sync_found`` never reset) and 28 (``center_stage`` never
+  reset) are caught only by the track reset testbench. No chip testbench
+  run was added for them.
 * The bench's ten runs took 42 to 56 s together on the loaded machine
   (sign-off's note), above the 40 s that sign-off advises.
 * CI (``.ci/run`` with an empty HOME) passed in a fresh clone of 87e1756;

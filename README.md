@@ -20,9 +20,10 @@ after a run start or a join, write every host nibble into the receive
 FIFO at the `hclk_rx` edge that samples it, and take `rfN_txd` and
 `rfN_ctl` low at a launch strobe on a track reset. Both levels were
 built again from an empty build folder in a clean clone
-(runs/r40_repairs.rst). A release run (`signoff run --release`) was not
-made; the track's own testbench catches 24 of its 30 mutants where a
-release needs 26.
+(runs/r40_repairs.rst). `signoff run --release` gives the chip SIGNOFF
+PASS (30 passed) and the track SIGNOFF FAIL on mutants alone (27
+passed): at a release only the chip testbench counts, and it catches 24
+of the track's 30 mutants where 26 are needed.
 
 ## Targets and results
 
@@ -309,11 +310,12 @@ committed.
 
 Open after run R42:
 
-* No release run (`signoff run --release`) was made. The track's own
-  testbench catches 24 of its 30 mutants (the bar is 26); with the track
-  reset testbench, an extra bench that a release leaves out, it catches
-  26. Its survivors are 14, 20, 21 and 29, and the chip's are 0, 2 and
-  10 (design review section 4).
+* The track's release run fails on mutants: the chip testbench catches
+  24 of its 30 (the bar is 26), and with the track reset testbench, an
+  extra bench that a release leaves out, 26. Mutants 11 and 28 are
+  caught only by the track reset testbench, and 14, 20, 21 and 29
+  survive both; the chip's survivors are 0, 2 and 10 (design review
+  section 4).
 * Gated units undecided by `make gating-proofs`: `chan_filter`,
   `timing_rec` and the track as a whole.
 * The radio outputs take 11.57 of their 14.85 ns (11.02 in R36). The
