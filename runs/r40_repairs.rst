@@ -14,21 +14,30 @@ track's ports against the interface specification. Each is repaired at
 its cause, and each has a testbench run that fails on the RTL before the
 repair (58ecfce) and passes after it.
 
-======================  =========================================  ==========================================
-Fault                   Cause                                      Repair (commit)
-======================  =========================================  ==========================================
-First downlink after a  ``pd_mover`` refreshed a track's records   Every settled track gets a refresh window
-run start or a join     only in windows that ``slot_sched`` opened at each sub-cycle's ``DL_LEN``, a run start
-sends stale records     for tracks already taking part             refreshes every settled track and waits for
-                                                                   it, and a track joins only with its eight
-                                                                   records refreshed (b3ff188)
-Host nibble of the      ``host_rx`` wrote each nibble into the     The nibble goes into the FIFO entry at the
-last ``hclk_rx`` edge   FIFO one ``hclk_rx`` edge after sampling   edge that samples it (f4b7f94)
-before a stop held back it
-Track reset drops       ``func_rst_n`` cleared ``ctl`` and         Both output registers run on the chip
-``rfN_txd`` and         ``txd`` asynchronously at any phase, and   reset alone and go low at the next launch
-``rfN_ctl`` off phase   the launch checks excluded track resets    strobe; the exclusions are removed (7129d54)
-======================  =========================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Fault
+     - Cause
+     - Repair (commit)
+   * - First downlink after a run start or a join sends stale records
+     - ``pd_mover`` refreshed a track's records only in windows that
+       ``slot_sched`` opened for tracks already taking part
+     - Every settled track gets a refresh window at each sub-cycle's
+       ``DL_LEN``, a run start refreshes every settled track and waits
+       for it, and a track joins only with its eight records refreshed
+       (b3ff188)
+   * - Host nibble of the last ``hclk_rx`` edge before a stop held back
+     - ``host_rx`` wrote each nibble into the FIFO one ``hclk_rx`` edge
+       after sampling it
+     - The nibble goes into the FIFO entry at the edge that samples it
+       (f4b7f94)
+   * - Track reset drops ``rfN_txd`` and ``rfN_ctl`` off phase
+     - ``func_rst_n`` cleared ``ctl`` and ``txd`` asynchronously at any
+       phase, and the launch checks excluded track resets
+     - Both output registers run on the chip reset alone and go low at
+       the next launch strobe, and the exclusions are removed (7129d54)
 
 The interface specification states the new rules in sections 6.1, 7.2,
 9.3 and 11. A run start with all five tracks settled now waits about
@@ -131,7 +140,7 @@ Track hold (ns)          +0.027       +0.044       track sign-off
 Track power (mW)         3.487        3.640        track sign-off
 Track mutants            25 of 30     26 of 30     track sign-off
 Track synthesis cells    6,785        6,902        track sign-off
-Chip verdict            FAIL         PASS         chip sign-off
+Chip verdict             FAIL         PASS         chip sign-off
 Chip setup (ns)          +0.142       +0.612       chip sign-off
 Chip hold (ns)           +0.007       +0.033       chip sign-off
 Chip power (mW)          31.487       32.215       chip sign-off
