@@ -207,11 +207,11 @@ is its bit-exact model.
 
 The receive path latency runs from the capture of nibble 2 of a frame's
 reference sample to the edge at which ``frame_rx`` takes the frame's last
-bit. The reference sample is the last sample taken before the end of
-that bit at the radio. A ``UL_CLOSE`` that the track registers at that
-edge or later sees the whole frame. The latency moves in steps of one
+bit. The reference sample is the last sample taken strictly before the
+end of that bit at the radio. A ``UL_CLOSE`` that the track registers at
+that edge or later sees the whole frame. The latency moves in steps of one
 sample period with the bit timing and the carrier offset of the frame,
-over the ranges in the following table.
+over the ranges in the following table (measured on the RTL in run R43).
 
 ======  ==============================  ==============================
 TAPS    Offset up to 50 kHz (cycles)    Offset up to 250 kHz (cycles)

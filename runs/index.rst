@@ -468,6 +468,16 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 0
      - 0
      - 292,126
+   * - R43
+     - track
+     - RTL simulation only: receive path latency from the reference
+       sample at TAPS 12, 16 and 24, equal to the table of interface 4.5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Release 1.0 is commit ea4a7ee, with the layout of R18 and the bench of
 R19. Release 1.1 has the layout of R21 and the sign-off of R22 and R23.
@@ -488,7 +498,7 @@ of R28 in r28_manifest.txt, r30_track_views.rst (R30 to R33) and
 r33_power.rst (R33), with the hand-off manifest of R33 in
 r33_manifest.txt, r34_clock_gating.rst (R34 to R36), with the
 hand-off manifest of R36 in r36_manifest.txt, r37_release.rst (R37 to
-R39) and r40_repairs.rst (R40 to R42), with the hand-off manifest of R42
-in r42_manifest.txt. The file
+R39), r40_repairs.rst (R40 to R42), with the hand-off manifest of R42
+in r42_manifest.txt, and r43_rx_latency.rst (R43). The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.
