@@ -18,6 +18,7 @@ include tests/budgets/budgets.mk
 include tests/miter/miter.mk
 include tests/gating/gating.mk
 include tests/radio_inputs/radio_inputs.mk
+include tests/layout_rules/layout_rules.mk
 include tests/power_breakdown/power.mk
 
 # ==========================================================================
@@ -70,7 +71,8 @@ check-floorplan: track-place
 
 OWN_CHECKS := reset-x hop-latency utilization check-macro-paths \
               check-floorplan-track check-floorplan-chip \
-              scan-flush flat-timing current-density clock-skew radio-inputs
+              scan-flush flat-timing current-density clock-skew radio-inputs \
+              drc-recommended antenna-strict
 
 .PHONY: own-checks
 own-checks:
