@@ -110,7 +110,7 @@ $(TRACK_BUILD)/cts.stamp: $(TRACK_PLACED_ODB) flow/track/cts.tcl flow/track/repo
 $(TRACK_BUILD)/cts.odb: $(TRACK_BUILD)/cts.stamp
 	$(call track_run,cts,openroad -no_init -threads $(TRACK_THREADS) -exit flow/track/cts.tcl)
 
-$(TRACK_BUILD)/route_global.stamp: $(TRACK_BUILD)/cts.odb flow/track/route_global.tcl flow/track/report.tcl \
+$(TRACK_BUILD)/route_global.stamp: $(TRACK_BUILD)/cts.odb flow/track/route_global.tcl flow/common/diodes.tcl flow/track/report.tcl \
                                    $(TRACK_COMMON) $(TRACK_FLOW_SDC) FORCE
 	$(track_stamp)
 

@@ -203,6 +203,11 @@ global_route -start_incremental
 eco_upsize_drivers
 repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"
 eco_delay_hold_pins 0.03 1.5
+# A diode beside each gate within 10% of the kit's antenna ratio
+# (flow/common/diodes.tcl)
+source flow/common/diodes.tcl
+flow_margin_diodes $antenna_cell 10 $build/${eco_out}_antenna_margin.rpt ${eco_out}_margin_diode
+chip_group_region_cells
 chip_pull_into_rows
 detailed_placement
 set to_route [chip_release_touched_nets $before]

@@ -94,6 +94,12 @@ proc chip_track_diodes {diode_name} {
 }
 
 chip_track_diodes $antenna_cell
+
+# The SRAMs' own metal on their input pins adds to the ratio of their gates
+# beyond what check_antennas counts: each input pin gets a diode just
+# outside the macro (flow/common/diodes.tcl)
+source flow/common/diodes.tcl
+flow_macro_diodes $antenna_cell RM_IHPSG13_*
 detailed_placement -max_displacement {1500 300}
 check_placement -verbose
 global_connect

@@ -15,6 +15,20 @@ flow_open_db $build/cts.odb RM_IHPSG13_1P_256x32_c2_bm_bist {slow fast} constrai
 set_propagated_clock [all_clocks]
 
 # ==========================================================================
+# Diodes at the block's inputs and at the slot buffer's pins
+# ==========================================================================
+
+# The chip's wire to a track input and the slot buffer's own metal are
+# outside what check_antennas counts here, so each such gate gets a diode
+# beside it before the route (flow/common/diodes.tcl)
+source flow/common/diodes.tcl
+flow_port_diodes $antenna_cell
+flow_macro_diodes $antenna_cell RM_IHPSG13_*
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ==========================================================================
 # Global route
 # ==========================================================================
 
