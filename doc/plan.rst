@@ -827,7 +827,11 @@ a mesh of TopMetal1 (vertical) and TopMetal2 (horizontal) straps covers
 the core. Metal5 straps (horizontal) cross the Metal4 supply pins of every
 SRAM. Each track has Metal5 straps over its cells and slot buffer and
 TopMetal1 straps as its supply pins, which the chip's TopMetal2 straps
-join.
+join. The core ring's VDD and VSS rings are 12 um wide and stand 5 um
+apart, as SG13G2 Layout Rules TM2.bR asks beside a TopMetal2 line wider
+than 5 um over a run of more than 50 um; with its 4.5 um offset from the
+core the ring takes 33.5 um of the 39.5 to 42.9 um between core and pad
+ring.
 
 The static drops of the two levels add, so the 3% limit per rail is
 shared as below.
@@ -842,6 +846,35 @@ total        3%          36 mV
 
 A script of the project checks the grid and the supply pads against the
 LEF's DC current-density limits.
+
+7.3 Antennas
+------------
+
+The router's antenna check (``check_antennas``) reads the metal of a net
+from the routed database and the gate and diffusion areas from the LEF.
+At the chip it sees no gate inside a track, whose abstract carries no
+antenna values; of an SRAM it has only the areas that the SRAM's LEF
+gives; and it leaves the gate cell's own Metal1 out of each ratio (0.6 of
+200 at a NAND3 input in run R45). The layout check of the project
+(``make antenna-strict``, tests/layout_rules) runs the kit's antenna deck
+on each final GDS with every ratio counted per layer from the metal that
+joins the gate to a driver or a diode, macros included. To meet it, the
+flow puts diodes where ``check_antennas`` cannot see the fault
+(flow/common/diodes.tcl):
+
+* in the track, before global route: one diode just inside each input
+  pin, and one beside each gate that an input drives;
+* at both levels, before global route: one diode beside each input pin of
+  every SRAM, just outside the macro;
+* at the chip, before global route: one diode beside each track
+  input pin outside the track, and one beside each chip gate that a track
+  output drives;
+* at the chip's ECO: one diode beside each gate that check_antennas finds
+  above 90% of the kit's ratio.
+
+The router's own repair (``repair_antennas``) takes the rest: after global
+route, and after each detailed route in which ``check_antennas`` finds a
+fault.
 
 8 Protocol models
 =================

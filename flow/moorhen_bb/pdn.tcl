@@ -48,8 +48,12 @@ foreach inst [$block getInsts] {
 # The pad ring carries VDD and VSS in rails on TopMetal1 through every pad
 # cell, fed by each edge's supply pads. TopMetal2 straps join the core ring
 # to those rails over the pads wherever the pads' own TopMetal2 leaves room.
+# The two rings stand 5 um apart: beside a TopMetal2 line wider than 5 um,
+# over a parallel run of more than 50 um, the kit's rule TM2.bR asks for
+# 5 um (checked by tests/drc_recommended). With 4.5 um from the core, two
+# 12 um rings and the gap, the ring takes 33.5 of the 39.5 um at the sides.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 5.0 \
   -core_offsets 4.5 -connect_to_pads -connect_to_pad_layers TopMetal1
 
 # Rails and mesh
