@@ -248,12 +248,12 @@ their fixes are these.
        chip of run R13 read 56.2% on a 1,580 um core, outside the 53%
        target.
      - serious
-     - The core is fixed from the routed areas at RTL freeze (1,402,245
-       um2, run R13) at 1,626.6 um a side, on a 2,352 um die, and the
-       scripts place every object from it by query. See doc/plan.rst,
-       section 4.3.
-     - tests/utilization on the routed databases (window 52% to 54%),
-       53.1% in run R15; sign-off goal ``die_area_um2``.
+     - The core is fixed from the routed areas, those of run R46 with
+       the antenna diodes (1,433,414 um2), at 1,636.8 um a side and 53.5%,
+       on a 2,363 um die, and the scripts place every object from it by
+       query. See doc/plan.rst, section 4.3.
+     - tests/utilization on the routed databases (window 52% to 54%);
+       sign-off goal ``die_area_um2``. Figures in the README's targets.
    * - R3-2
      - The chip's SRAM clock pins were hung on the nearest inner branch
        of the tree, which lay at its sixth level and reached the macros

@@ -328,28 +328,33 @@ on Metal5 between the power straps. A routed track is placed only in R0,
 MX, MY or R180, because its layers keep their preferred directions and
 track pitches.
 
-4.3 Outline at RTL freeze
--------------------------
+4.3 Outline
+-----------
 
 The first pass sized the core from the placed areas, and the clock trees,
 hold repair and the ECO then added about three points, so the routed chip
-of run R13 read 56.2% on a 1,580 um core. The outline is now fixed from
-the routed areas at RTL freeze and no longer moves with placement. The
-areas are those of the routed databases of run R13, counted as the
-utilization script counts them (section 7.1).
+of run R13 read 56.2% on a 1,580 um core. The outline is fixed from the
+routed areas and does not move with placement. It was first taken from the
+routed databases of run R13 (1,402,245 um2, a 1,626.6 um core at 53% on a
+2,352 um die). The antenna diodes of section 7.3 added 2.2% to the routed
+areas, which read 54.3% on that core in run R46, so the outline is taken
+from R46's routed databases, counted as the utilization script counts
+them (section 7.1). The specification bounds the die at 5.46 to 5.61 mm2
+and the utilization at 52% to 54%; at 53% the die would be 2,371 um
+(5.62 mm2), so the core is sized for 53.5%.
 
 =====================================  ==============  ===========================
 Item                                   Value           Derivation
 =====================================  ==============  ===========================
-standard cells and SRAMs, both levels  1,402,245 um2   routed databases, run R13
-core side at 53%                       1,626.6 um      sqrt(1,402,245 / 0.53)
-core, on the row and site grid         1,625.28 x      430 rows of 3.78 um,
-                                       1,625.40 um     3,386 sites of 0.48 um
+standard cells and SRAMs, both levels  1,433,414 um2   routed databases, run R46
+core side at 53.5%                     1,636.9 um      sqrt(1,433,414 / 0.535)
+core, on the row and site grid         1,636.80 x      433 rows of 3.78 um,
+                                       1,636.74 um     3,410 sites of 0.48 um
 margin, die edge to core               359.5 to        seal ring, pad ring and
                                        362.9 um        core ring (section 4.1)
-die side                               2,352 um        1,625.4 + 2 x 362.9,
+die side                               2,363 um        1,636.74 + 2 x 362.9,
                                                        rounded up
-die area                               5,531,904 um2   52% to 54% gives 5.46 to
+die area                               5,583,769 um2   specification: 5.46 to
                                                        5.61 mm2
 =====================================  ==============  ===========================
 

@@ -145,5 +145,5 @@ reason = "scan flops of the chip level are swapped in and stitched in the layout
 # them to build/moorhen_bb/power_sources.toml for the die it built.
 [power]
 mode        = "func"
-sources.VDD = [["TopMetal2", 2052.00, 1209.99], ["TopMetal2", 1209.99, 2052.00], ["TopMetal2", 1209.99, 300.00], ["TopMetal2", 300.00, 1315.99]]
-sources.VSS = [["TopMetal2", 2042.00, 1236.65], ["TopMetal2", 1236.65, 2042.00], ["TopMetal2", 1236.65, 310.00], ["TopMetal2", 310.00, 1342.65]]
+sources.VDD = [["TopMetal2", 2063.00, 1214.99], ["TopMetal2", 1214.99, 2063.00], ["TopMetal2", 1214.99, 300.00], ["TopMetal2", 300.00, 1322.99]]
+sources.VSS = [["TopMetal2", 2053.00, 1241.65], ["TopMetal2", 1241.65, 2053.00], ["TopMetal2", 1241.65, 310.00], ["TopMetal2", 310.00, 1349.65]]

@@ -156,10 +156,14 @@ place(srams["u_pimg_out"], "R0", sram_x, image_out_y)
 # Halo between the hop table and the input image
 # One row fits between their pinless edges, but the macros' obstructions
 # leave its cells no routing tracks (8 global-route overflows there). A hard
-# blockage keeps the halo empty.
+# blockage keeps the halo empty. It reaches 2 um past the macros' sides, as
+# the rows stop 2 um short of a block below: a cell at a side of the halo,
+# in a row whose n-well faces the hop table, would leave under 1.8 um of
+# p-well to the macro's n-well at its corner (the kit's rule NW.b1).
 hop_box = srams["u_hop_table"].getBBox()
 image_box = srams["u_pimg_in"].getBBox()
-odb.dbBlockage_create(block, hop_box.xMin(), hop_box.yMax(), hop_box.xMax(), image_box.yMin())
+side = 2000
+odb.dbBlockage_create(block, hop_box.xMin() - side, hop_box.yMax(), hop_box.xMax() + side, image_box.yMin())
 
 # ==========================================================================
 # Rows and SRAM read-capture registers

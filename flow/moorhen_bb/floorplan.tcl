@@ -5,7 +5,8 @@
 source flow/moorhen_bb/views.tcl
 
 set build       $::env(CHIP_BUILD)
-set utilization 0.53
+# Target utilization of the routed areas (see "Core and die" below)
+set utilization 0.535
 
 set_thread_count $::env(THREADS)
 
@@ -171,17 +172,21 @@ set total_area [expr {$cell_area + $sram_area + $track_count * ($track_cell_area
 # Core and die
 # ==========================================================================
 
-# Square core at the target utilization, fixed at RTL freeze
+# Square core at the target utilization of the routed areas
 # The plan (doc/plan.rst, "Outline") takes the areas from the routed
-# databases of run R13: standard cells and SRAMs of both levels, with clock
-# trees, hold repair and ECO, 1,402,245 um2. At 53% that is a core of
-# 1,626.6 um a side. Sizing from the placed areas, as before, gave a core
-# that the later stages filled to 56.2%. The placed areas are still
-# reported below, to show the headroom left for those stages.
+# databases of run R46: standard cells, antenna diodes and SRAMs of both
+# levels, with clock trees, hold repair and ECO, 1,433,414 um2, as
+# tests/utilization counts them. The specification bounds the die at 5.46
+# to 5.61 mm2 and the utilization at 52% to 54%. At 53% the core would be
+# 1,644.6 um and the die 2,371 um (5.62 mm2); at 53.5% they are 1,636.7
+# and 2,363 um (5.58 mm2), inside both windows. Sizing from the placed
+# areas gave a core that the later stages filled to 56.2% (run R13). The
+# placed areas are still reported below, to show the headroom left for
+# those stages.
 # The core can't be narrower than two tracks with their gap, nor lower than
 # three tracks with the two channels around track 3 (floorplan.py counts
 # the wires of each channel).
-set frozen_area  1402245.0
+set frozen_area  1433414.0
 set site_width   0.48
 set row_height   3.78
 set track_gap    40.0
@@ -223,14 +228,14 @@ puts $report [format "%-34s %12d" "SRAMs, chip level" $sram_count]
 puts $report [format "%-34s %12.1f" "SRAM area, chip level (um2)" $sram_area]
 puts $report [format "%-34s %12.1f" "SRAM area, tracks (um2)" [expr {$track_count * $track_sram_area}]]
 puts $report [format "%-34s %12.1f" "cells and SRAMs, all levels (um2)" $total_area]
-puts $report [format "%-34s %12.1f" "routed at freeze, all levels (um2)" $frozen_area]
-puts $report [format "%-34s %12.2f" "core side at 53% of it (um)" $target_side]
+puts $report [format "%-34s %12.1f" "routed, all levels (um2)" $frozen_area]
+puts $report [format "%-34s %12.2f" "core side at [expr {100 * $utilization}]% of it (um)" $target_side]
 puts $report [format "%-34s %12.2f x %.2f" "core side for the tracks (um)" $fit_width $fit_height]
 puts $report [format "%-34s %12.2f x %.2f" "core (um)" $core_width $core_height]
 puts $report [format "%-34s %12.2f x %.2f" "die (um)" $die_side $die_side]
 puts $report [format "%-34s %12.1f" "utilization, placed areas (%)" \
   [expr {100.0 * $total_area / ($core_width * $core_height)}]]
-puts $report [format "%-34s %12.1f" "utilization, routed at freeze (%)" \
+puts $report [format "%-34s %12.1f" "utilization, routed areas (%)" \
   [expr {100.0 * $frozen_area / ($core_width * $core_height)}]]
 close $report
 puts [exec cat $build/floorplan.rpt]
