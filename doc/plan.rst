@@ -806,18 +806,19 @@ cells at the chip level          about 128,200 um2   the rest
 For 31,000 cells this is about 21 um2 per cell, and the track holds about
 5,000 cells and the chip level about 6,000.
 
-The routed databases of run R25 give the following areas by the same
+The routed databases of run R48 give the following areas by the same
 formula, on the outline of section 4.3.
 
 ===============================  ==================  ======================
 Item                             Area                Note
 ===============================  ==================  ======================
-core                             2,641,730 um2       1,625.28 x 1,625.40
+core                             2,679,016 um2       1,636.80 x 1,636.74
 eight SRAMs                      456,371 um2         as planned
-track cells                      651,996 um2         5 x 130,399.1
-chip-level cells                 288,020 um2         16,654 cells
-cells and SRAMs                  1,396,386 um2
-utilization                      52.9%               window 52% to 54%
+track cells                      681,434 um2         5 x 136,286.8, 332
+                                                     antenna diodes each
+chip-level cells                 298,293 um2         17,353 cells
+cells and SRAMs                  1,436,098 um2
+utilization                      53.6%               window 52% to 54%
 ===============================  ==================  ======================
 
 The cell count of the frozen RTL is given by unit in section 9.

@@ -478,6 +478,60 @@ slow and fast corners. Area is the standard-cell area of the level.
      - n/a
      - n/a
      - n/a
+   * - R44
+     - chip
+     - 81b1b75 built again (R42's layout): strict antennas FAIL (194 markers, 24 gates), TM2.bR FAIL (2)
+     - +0.612 (flow)
+     - 0
+     - n/a
+     - 0
+     - 0 (sign-off deck)
+     - 292,126
+   * - R45
+     - track
+     - diodes at inputs and SRAM pins: sign-off SIGNOFF PASS (29 passed); strict antennas and recommended rules PASS
+     - +0.128
+     - 0
+     - +0.053
+     - 0
+     - 0
+     - 136,287
+   * - R45
+     - chip
+     - diodes, rings 5 um apart: strict antennas FAIL (1 gate at 200.017), recommended rules PASS (flow figures)
+     - +0.194 (flow)
+     - 0
+     - +0.054 (flow)
+     - 0
+     - 0
+     - 295,510
+   * - R46
+     - chip
+     - R45 and ECO diodes near the ratio: SIGNOFF FAIL on the record check alone (30 passed); utilization 54.3% FAIL
+     - +0.118
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 295,609
+   * - R47
+     - chip
+     - core for 53.5% (1,636.8 um): --record SIGNOFF FAIL (ir feed points, NW.b1 x 2); utilization 53.6%
+     - +0.311
+     - 0
+     - +0.039
+     - 0
+     - 2 (NW.b1)
+     - 298,732
+   * - R48
+     - chip
+     - R47 with the hop-table blockage widened: --record SIGNOFF PASS (30 passed), then plain sign-off SIGNOFF PASS (31 passed, record 18 of 18); layout checks PASS
+     - +0.277
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 298,293
 
 Release 1.0 is commit ea4a7ee, with the layout of R18 and the bench of
 R19. Release 1.1 has the layout of R21 and the sign-off of R22 and R23.
@@ -485,7 +539,8 @@ Release 1.2 has the layout and sign-off of R28 (which equal R25's) and
 the release run R29. Release 1.3 has the layout and sign-off of R32, and
 the record, release and power runs of R33 on an equal build. Release
 1.4 has the layout and sign-off of R36, and its three RTL repairs the
-layout and sign-off of R42.
+layout and sign-off of R42; the layout with the antenna diodes is that
+of R45 (track) and R48 (chip).
 
 The chip's slack in R7 and R8 is sign-off's, on extracted parasitics at
 maximum RC. The records of the individual runs follow in this folder: r1_chip_standin.rst,
@@ -499,6 +554,7 @@ r33_power.rst (R33), with the hand-off manifest of R33 in
 r33_manifest.txt, r34_clock_gating.rst (R34 to R36), with the
 hand-off manifest of R36 in r36_manifest.txt, r37_release.rst (R37 to
 R39), r40_repairs.rst (R40 to R42), with the hand-off manifest of R42
-in r42_manifest.txt, and r43_rx_latency.rst (R43). The file
+in r42_manifest.txt, r43_rx_latency.rst (R43) and r44_layout_rules.rst
+(R44 to R48), with excerpts of the layout checks in r48_layout_rules.txt. The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.

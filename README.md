@@ -10,50 +10,55 @@ slot buffers and two process images that the host reads and writes over a
 SRAMs, memory BIST and four scan chains. The radio track is a hardened
 partition placed five times.
 
-![Merged GDS of the chip without fill (run R42): pad ring, seal ring, the five tracks' cells and slot buffers, the three center SRAMs and the chip logic between them](runs/chip_gds.png)
+![Merged GDS of the chip without fill (run R48): pad ring, seal ring, the five tracks' cells and slot buffers, the three center SRAMs and the chip logic between them](runs/chip_gds.png)
 
-**Status.** Release 1.4 with three RTL repairs, run R42: the track
-passes sign-off (SIGNOFF PASS, 28 passed) and so does the chip (SIGNOFF
-PASS, 30 passed). The
-repairs refresh a track's downlink records before its first downlink
-after a run start or a join, write every host nibble into the receive
-FIFO at the `hclk_rx` edge that samples it, and take `rfN_txd` and
-`rfN_ctl` low at a launch strobe on a track reset. Both levels were
-built again from an empty build folder in a clean clone
-(runs/r40_repairs.rst). `signoff run --release` gives the chip SIGNOFF
-PASS (30 passed) and the track SIGNOFF FAIL on mutants alone (27
-passed): at a release only the chip testbench counts, and it catches 24
-of the track's 30 mutants where 26 are needed.
+**Status.** Release 1.4 with three RTL repairs, laid out again in runs
+R45 (track) and R48 (chip) with antenna diodes where the router's check
+cannot see the fault, core rings 5 um apart and a core sized for 53.5%
+of the routed areas: the track passes sign-off (SIGNOFF PASS, 29
+passed) and so does the chip (SIGNOFF PASS, 31 passed), and the two new
+layout checks, `make antenna-strict` and `make drc-recommended`, pass at
+both levels (runs/r44_layout_rules.rst). On R42's layout they had found
+24 gates over the kit's antenna ratio and two TM2.bR faults. At a
+release only the chip testbench counts for the track's mutants, and it
+catches 24 of 30 where 26 are needed (R42's `signoff run --release`;
+not run on R48).
 
 ## Targets and results
 
 Each figure names the run that produced it (runs/index.rst and the run
-records in runs/). Run R42 built both levels from a clean clone at
-commit 601014c with 8 threads, and the sign-off of both levels and the
-own checks then ran in that clone at fdf397a to 6ea0f09, whose later
-commits change documents, runs/signoff.csv and two own checks.
+records in runs/). The track of run R45 was built with 8 threads in an
+empty build folder with the track flow of 9e70bcd and signed off there;
+flow/common/diodes.tcl then lacked only the chip's margin procedure,
+which the track does not call, and the track was not built again from
+the committed file. The chip of run R48 was built on that track with the
+flow of 1e488b7 from the floorplan on, and signed off with `--record`
+and again without it. Figures that name R42 come from R42's layout and
+were not measured again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.107 ns; chip +0.612 ns | R42 sign-off |
-| Hold and removal, every mode and corner | slack >= 0 | track +0.044 ns; chip +0.033 ns | R42 sign-off |
-| Workload power, typical corner | at most 50 mW (release 1.4) | chip 32.215 mW with five tracks at 3.640 mW each | R42 sign-off |
-| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | R42 bench workload |
-| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency, R42 |
-| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | R42 bench mbist |
-| Scan chains | four, lengths within 5% | 1,857 to 1,858 flops; flush passes on the routed chip and track netlists | tests/scan_flush, R42 |
-| No test logic at macro pins | none | no scan or MBIST mux on any path to or from a macro pin | tests/macro_paths, R42 |
-| SRAM read paths | no cost from test logic or gates | slot buffer +3.798 ns; chip SRAMs +2.007 to +3.219 ns (R33: +1.820 to +3.280) | tests/memory_paths, R42 |
-| Square core, utilization | 53% (52% to 54%) | 1,625.3 um core, 2,352 um die; 53.8% on the routed databases | tests/utilization, R42 |
-| Radio port, chip's share | 35% of the sclk period (14.85 ns) | inputs 9.17 ns, outputs 11.57 ns at the slow corner; no delay cell on a radio input | tests/budgets and tests/radio_inputs, R42 |
-| Host receive input | 24 ns after the 16 ns input delay | 2.57 ns, setup slack +21.79 ns, hold +0.18 ns | tests/budgets, R42 |
-| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R42 sign-off |
-| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.019%, chip 0.147% | R42 sign-off |
-| Current density | within the LEF's DC limits | worst ratio 0.329 (chip Metal1), track 0.078, supply pads 0.073 | tests/current_density, R42 |
-| DRC and LVS | clean | track and chip: 0 markers, LVS pass | R42 sign-off |
-| Mutants | at least 85% caught | track 26 of 30 (24 by the chip testbench alone); chip 27 of 30 | R42 sign-off |
+| Core clock, slow corner, OCV | 8.51 ns, setup slack >= 0 | track +0.128 ns; chip +0.277 ns | R45 and R48 sign-off |
+| Hold and removal, every mode and corner | slack >= 0 | track +0.053 ns; chip +0.038 ns | R45 and R48 sign-off |
+| Workload power, typical corner | at most 50 mW (release 1.4) | chip 32.301 mW with five tracks at 3.640 mW each | R45 and R48 sign-off |
+| Throughput | <= 15 cycles per sample | 15 (all frames of all five tracks correct) | R48 bench workload |
+| Hop-and-acknowledge loop | <= 8 cycles | 4 cycles worst, 43 verdicts, all five phases | tests/hop_latency, R48 |
+| MBIST, all eight macros | <= 25,000 cycles | 10,263 cycles, per-macro result over the link | R48 bench mbist |
+| Scan chains | four, lengths within 5% | 1,857 to 1,858 flops; flush passes on the routed chip and track netlists | tests/scan_flush, R48 |
+| No test logic at macro pins | none | no scan or MBIST mux on any path to or from a macro pin | tests/macro_paths, R48 |
+| SRAM read paths | no cost from test logic or gates | slot buffer +3.780 ns; chip SRAMs +2.047 to +3.231 ns | tests/memory_paths, R48 |
+| Square core, utilization | 53% (52% to 54%); die 5.46 to 5.61 mm2 | 1,636.8 um core, 2,363 um die (5.58 mm2); 53.6% on the routed databases | tests/utilization, R48 |
+| Radio port, chip's share | 35% of the sclk period (14.85 ns) | inputs 9.15 ns, outputs 11.30 ns at the slow corner; no delay cell on a radio input | tests/budgets and tests/radio_inputs, R48 |
+| Host receive input | 24 ns after the 16 ns input delay | 2.67 ns, setup slack +21.64 ns, hold +0.20 ns | tests/budgets, R48 |
+| Signal and power layers | Metal1-5, Metal5/TopMetal1/TopMetal2 | PASS at both levels | R45 and R48 sign-off |
+| Static IR drop | 3% per rail (2% chip, 1% track) | track 0.019%, chip 0.167% | R45 and R48 sign-off |
+| Current density | within the LEF's DC limits | worst ratio 0.407 (chip Metal1), track 0.078, supply pads 0.111 | tests/current_density, R48 |
+| DRC and LVS | clean | track and chip: 0 markers, LVS pass | R45 and R48 sign-off |
+| Antennas on the GDS, macros' metal and gates counted | the kit's ratios (Ant.b 200), each layer counted from the metal that joins a driver or diode | track and chip: 0 markers (R44, R42's layout: 194 markers on 24 gates) | `make antenna-strict`, R48 |
+| The kit's recommended rules, TM2.bR as it reads | no marker | track and chip: 0 markers; 769 Pad.fR markers at the kit's bond pads printed, not counted (R44: 2 TM2.bR markers) | `make drc-recommended`, R48 |
+| Mutants | at least 85% caught | track 26 of 30 (24 by the chip testbench alone, R42); chip 27 of 30 | R45 and R48 sign-off |
 | Gated units equal to release 1.3 | every unit proved | 20 of 23 proved; chan_filter, timing_rec and track undecided | tests/gating, c6659b3 |
-| Cell count | about 31,000 (estimate) | 44,765 over both levels at TAPS 12 | R42 sign-off |
+| Cell count | about 31,000 (estimate) | 44,765 logic cells over both levels at TAPS 12, antenna diodes and fill not counted | R48 sign-off |
 
 ## Repairs after release 1.4
 
@@ -87,6 +92,48 @@ chip's mutant check now passes (27 of 30), and its `tool:` row left
 signoff/pending. The specification also closes twelve places where a
 reader had to guess (4c56edb). No ECO or metal-change script belongs to
 these repairs.
+
+## Antennas and TopMetal2 space (R44 to R48)
+
+Sign-off's DRC passed on R42's GDS, but two kinds of fault in it break
+the kit's rules where that DRC does not look. Two layout checks of the
+project now measure them on both final GDS (tests/layout_rules, run
+record runs/r44_layout_rules.rst), and both are part of `make
+own-checks`:
+
+* `make antenna-strict` runs the kit's antenna deck, derived at run time
+  with three edits, so that each layer's ratio counts from the metal
+  that joins a gate to a driver or a diode and the metal and gates
+  inside macros count. On R42's layout, built again as R44, it found
+  194 markers on 24 gates at the chip, up to 1414.0 on Metal4: hold
+  cells and buffers at track inputs whose chip wire joins its driver
+  only through Metal5, and one gate inside an SRAM. `check_antennas` had
+  found none.
+* `make drc-recommended` runs the kit's tables with recommended rules
+  and the project's deck for TM2.bR as the rule reads. On R44 it found
+  the 3 um gap between the 12 um VDD and VSS core rings on both
+  TopMetal2 sides; the kit's own TM2.bR, which measures a line's space
+  only to the wide parts of TopMetal2, finds nothing between two wide
+  lines.
+
+The repairs (plan sections 4.3, 7.2 and 7.3):
+
+* Diodes before global route beside each track input pin and each gate
+  that it drives (178 a track), and beside each SRAM input pin (154 a
+  track, 466 at the chip); at the chip's ECO one beside each gate that
+  `check_antennas` finds above 90% of the ratio, since it leaves the
+  gate cell's own Metal1 out (6 in R48).
+* Core rings 5 um apart.
+* The diodes add about 11,600 um2, and the utilization read 54.3% on the
+  old core (R46). The core is sized for 53.5% of R46's routed areas, as
+  53% would need a die over the specification's 5.61 mm2: 1,636.8 um,
+  die 2,363 um.
+* The hard blockage over the halo between the hop table and the input
+  image reaches 2 um past the macros' sides: on the new core a flipped
+  row's fill cells left 1.79 um of p-well to the hop table's n-well
+  (NW.b1, R47).
+
+The RTL, the SDC and the testbench did not change.
 
 ## Release 1.4
 
@@ -306,9 +353,23 @@ doc/test_notes.rst. `make handoff` on R18's databases at ea4a7ee wrote
 25 views and their manifest in 20 seconds. Nothing in build/ is
 committed.
 
+## Known issues
+
+Faults of the layout that sign-off's DRC does not show are checked by
+`make antenna-strict` and `make drc-recommended` (tests/layout_rules).
+On run R48 neither has a miss:
+
+* moorhen_bb:drc:rule/TM2.bR: 0 markers (2 on R42's layout, at the core
+  rings).
+* Antenna ratios on the GDS with the macros' metal and gates counted:
+  0 markers at both levels (24 gates on R42's layout at the chip, up to
+  1414.0 against 200).
+* Not counted: 769 Pad.fR markers (7 um of exit metal at a bond pad)
+  within the pad ring, where the kit's bond pad abuts its own I/O cell.
+
 ## Status
 
-Open after run R42:
+Open after run R48:
 
 * The track's release run fails on mutants: the chip testbench catches
   24 of its 30 (the bar is 26), and with the track reset testbench, an
@@ -318,9 +379,10 @@ Open after run R42:
   section 4).
 * Gated units undecided by `make gating-proofs`: `chan_filter`,
   `timing_rec` and the track as a whole.
-* The radio outputs take 11.57 of their 14.85 ns (11.02 in R36). The
-  track's `rf_txd` arc grew by 0.07 ns; the rest of the change was not
-  traced.
+* The radio outputs take 11.30 of their 14.85 ns (11.57 in R42, 11.02
+  in R36); the change since R36 was not traced. The budget and memory
+  tables of doc/plan.rst are still those of run R25; `make budgets` and
+  `make memory-paths` ran on R48 for the targets above.
 * The track's power rose from 3.487 to 3.640 mW, 0.151 mW of it in the
   track's clock tree, whose builder placed six more `sg13g2_buf_16`
   delay buffers on the free-running branch (runs/r40_repairs.rst,
@@ -333,6 +395,24 @@ Open after run R42:
   at its smallest value of 12 (design review DR-11).
 * The bench's ten runs took 42 to 56 s together in R42's sign-off runs
   on a loaded machine, above sign-off's advised 40 s.
+* The chip's setup slack fell from +0.612 ns (R42) to +0.277 ns (R48)
+  on the new placement. The worst path runs from
+  `u_slot_sched.verdict_valid_q[1]` to the enable of the slot
+  scheduler's clock gate, through an `sg13g2_inv_1` that drives 222 fF
+  and an `sg13g2_nand4_1` that drives 86 fF (1.96 ns); the ECO sizes up
+  only to 0.1 ns of setup margin.
+* Sign-off's count of excepted endpoints fell from 308 (R42, R46) to
+  284 (R47) and 276 (R48) with the new outline; the cause was not
+  traced.
+* The track flow has no stage that adds diodes near the ratio, as the
+  chip's ECO does: R45's track passes `make antenna-strict`, but a new
+  track route can leave a gate that `check_antennas` passes and the
+  layout check does not.
+* `make antenna-strict` and `make drc-recommended` are not part of CI;
+  on R48 they took 13 and 3 minutes over both levels with 4 and 2
+  threads.
+* The release run (`make signoff-release`), `make handoff` and a build
+  of both levels from a clean clone were not run on R48.
 
 ## RTL freeze
 
@@ -386,6 +466,8 @@ levels, and the floorplan and scan-target check. Other targets:
 | `make gating-proofs`, `make gating-proofs-bad` | every gated unit against its release 1.3 RTL with the gates modelled as clock enables (tests/gating), and the same with one enable term dropped, which must fail |
 | `make gating-prediction`, `make gating-prediction-bad` | each clock gate's predicted workload saving from R33's instance power and the open fractions of `make activity` |
 | `make radio-inputs`, `make radio-inputs-bad` | buffers and delay cells on each radio input path of both levels, dated by stage; fails on a cell from the chip's shift-only hold repair, and the same on a copy with one such cell put on `rf2_rxd[3]` |
+| `make antenna-strict`, `make antenna-strict-bad` | the kit's antenna deck on both final GDS with each layer counted from the metal that joins a gate to a driver or diode, macros included (tests/layout_rules); the same on a track GDS with the diode cell emptied, which must fail |
+| `make drc-recommended`, `make drc-recommended-bad` | the kit's rule tables with recommended rules and the project's TM2.bR deck on both final GDS; the same on two pairs of TopMetal2 lines 3 um apart, which must fail |
 
 Build outputs go to `build/`, which may be a link to a cache folder.
 
