@@ -2,11 +2,12 @@
 # diodes.tcl: antenna diodes at the inputs of macros and of a hardened block
 # ==========================================================================
 
-# check_antennas sees neither the metal inside a macro nor, at the chip, the
-# gates inside a track, so it can leave a gate whose wire breaks the kit's
-# ratio once the macro's own metal is counted (the layout check of
-# tests/antenna_strict). These procedures put a diode beside each such gate
-# before global route, wherever the route then runs:
+# At the chip check_antennas sees no gate inside a track, and of an SRAM it
+# has only the areas that the SRAM's LEF gives, so it can pass a gate whose
+# wire breaks the kit's ratio once the macros' own metal and gates are
+# counted (make antenna-strict, tests/layout_rules). The first two
+# procedures put a diode beside each such gate before global route,
+# wherever the route then runs:
 #
 #   flow_port_diodes   each input port of the block: one diode just inside
 #                      the pin and one beside each gate that the port drives
