@@ -532,6 +532,15 @@ slow and fast corners. Area is the standard-cell area of the level.
      - 0
      - 0
      - 298,293
+   * - R49
+     - both
+     - clean clone at 421470b, make signoff: track SIGNOFF PASS (28), chip SIGNOFF PASS (30), every own check PASS; DEF and netlists equal R45's and R48's
+     - +0.277
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 298,293
 
 Release 1.0 is commit ea4a7ee, with the layout of R18 and the bench of
 R19. Release 1.1 has the layout of R21 and the sign-off of R22 and R23.
@@ -555,6 +564,6 @@ r33_manifest.txt, r34_clock_gating.rst (R34 to R36), with the
 hand-off manifest of R36 in r36_manifest.txt, r37_release.rst (R37 to
 R39), r40_repairs.rst (R40 to R42), with the hand-off manifest of R42
 in r42_manifest.txt, r43_rx_latency.rst (R43) and r44_layout_rules.rst
-(R44 to R48), with excerpts of the layout checks in r48_layout_rules.txt. The file
+(R44 to R49), with excerpts of the layout checks in r48_layout_rules.txt. The file
 signoff.csv holds the figures that ``signoff run --record`` wrote for each
 level's last full run; it is written by that command, not by hand.

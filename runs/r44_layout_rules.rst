@@ -1,9 +1,9 @@
 .. ======================================================================
-.. r44_layout_rules.rst: antennas and TopMetal2 space on the GDS, R44 to R48
+.. r44_layout_rules.rst: antennas and TopMetal2 space on the GDS, R44 to R49
 .. ======================================================================
 
 ========================================================
-R44 to R48 Antennas and TopMetal2 space on the final GDS
+R44 to R49 Antennas and TopMetal2 space on the final GDS
 ========================================================
 
 1 Question
@@ -18,7 +18,7 @@ kit's rules where that DRC does not look:
 * SG13G2 Layout Rules TM2.bR (5 um beside a TopMetal2 line wider than
   5 um over a run of more than 50 um), a recommended rule.
 
-Runs R44 to R48 measured both with two new checks of the project and
+Runs R44 to R49 measured both with two new checks of the project and
 repaired the layout. The RTL, the constraints and the testbench did not
 change.
 
@@ -278,7 +278,18 @@ the enable of the slot scheduler's clock gate, through an
 (1.96 ns of delay). The ECO sizes cells up only until 0.1 ns of setup
 margin.
 
-Not done on R48: ``make signoff-release``, ``make handoff`` and a
-build of both levels from a clean clone. The track was not built again with the committed
-flow/common/diodes.tcl, which added only the chip's margin procedure
-after R45.
+8 R49, a clean clone
+====================
+
+Run R49 cloned commit 421470b into an empty build folder and ran ``make
+track-final chip-final THREADS=8`` (27 minutes) and then ``make signoff
+THREADS=8``. The final DEF and netlist of both levels are byte for byte
+those of R45 and R48, and the flow reports equal theirs. Sign-off gave
+the track SIGNOFF PASS (28 passed) and the chip SIGNOFF PASS (30
+passed), the record checks 16 of 16 and 18 of 18 among them; the lock
+check printed N/A, since the clone's folder has no locked limits beside
+it (``signoff lock`` in the working checkout gives LOCK PASS). Every
+own check of ``make own-checks`` passed, ``make antenna-strict`` and
+``make drc-recommended`` among them.
+
+Not done: ``make signoff-release`` and ``make handoff`` on R48 or R49.

@@ -18,8 +18,9 @@ cannot see the fault, core rings 5 um apart and a core sized for 53.5%
 of the routed areas: the track passes sign-off (SIGNOFF PASS, 29
 passed) and so does the chip (SIGNOFF PASS, 31 passed), and the two new
 layout checks, `make antenna-strict` and `make drc-recommended`, pass at
-both levels (runs/r44_layout_rules.rst). On R42's layout they had found
-24 gates over the kit's antenna ratio and two TM2.bR faults. At a
+both levels, also in a clean clone (R49, runs/r44_layout_rules.rst). On
+R42's layout they had found 24 gates over the kit's antenna ratio and
+two TM2.bR faults. At a
 release only the chip testbench counts for the track's mutants, and it
 catches 24 of 30 where 26 are needed (R42's `signoff run --release`;
 not run on R48).
@@ -27,14 +28,12 @@ not run on R48).
 ## Targets and results
 
 Each figure names the run that produced it (runs/index.rst and the run
-records in runs/). The track of run R45 was built with 8 threads in an
-empty build folder with the track flow of 9e70bcd and signed off there;
-flow/common/diodes.tcl then lacked only the chip's margin procedure,
-which the track does not call, and the track was not built again from
-the committed file. The chip of run R48 was built on that track with the
-flow of 1e488b7 from the floorplan on, and signed off with `--record`
-and again without it. Figures that name R42 come from R42's layout and
-were not measured again.
+records in runs/). The track of run R45 and the chip of run R48 were
+built with 8 threads and signed off in the working build; run R49, `make
+track-final chip-final` and `make signoff` in a clean clone at commit
+421470b, rebuilt both levels byte for byte (final DEF and netlists),
+gave SIGNOFF PASS at both levels and passed every own check. Figures
+that name R42 come from R42's layout and were not measured again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -411,8 +410,8 @@ Open after run R48:
 * `make antenna-strict` and `make drc-recommended` are not part of CI;
   on R48 they took 13 and 3 minutes over both levels with 4 and 2
   threads.
-* The release run (`make signoff-release`), `make handoff` and a build
-  of both levels from a clean clone were not run on R48.
+* The release run (`make signoff-release`) and `make handoff` were not
+  run on R48 or R49.
 
 ## RTL freeze
 
